@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan of ``sre`` was reviewed before design work against the requirements
+alone, by working concrete cases through it. Each fault below came with a
+failing case. The fix is now part of the specification (``interface.rst``) or
+the plan (``plan.rst``), and the last column names the testbench run or the
+flow run that covers it. The runs are those of ``tb/sre_tb.sv`` (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A core reset during projection leaves merged levels in the map, and after
+       power-up the map and the table's valid bits are random, so the next pass
+       excludes candidates for reservations that do not exist.
+     - high
+     - A sweep after every core reset clears the map and the table's valid bits
+       (256 cycles). History slots count as unwritten until written. Ready
+       outputs stay low during the sweep.
+     - ``reset_core``, ``resets``
+   * - R2
+     - The threshold row crosses into the core unsynchronized, so a write that
+       lands in the capture window of a request gives a value that is neither
+       old nor new.
+     - high
+     - The configuration is copied between passes by a request and acknowledge
+       handshake. No request is accepted while a copy is pending.
+     - ``config``
+   * - R3
+     - A pass with no survivor sends no beat, so the MAC never sees the last
+       flag (top level 2 with every candidate at level 4, or L larger than the
+       pool).
+     - high
+     - Every pass ends with a last beat carrying the summary. An empty pass
+       sends that beat alone, marked empty.
+     - ``empty``
+   * - R4
+     - The tie-break of the first functional change needs 320 to 380 cells,
+       over the 300-cell limit.
+     - high
+     - One merge per map entry, shared by the read path and the forward,
+       written as a bit-by-bit greater-and-equal chain so that its equality
+       terms exist. Spare-gate islands beside the map banks and the registers.
+       At least 60 ps of slack on the merge path.
+     - the first functional change's run (cells added and moved)
+   * - R5
+     - A fixed subchannel-group-to-bank mapping sends all updates of a narrow
+       pool to one bank, and a 4-subchannel pool takes about 4,100 cycles.
+     - high
+     - Group g of slot offset o is held in bank (g + o[3:1]) mod 8, and the row
+       read is rotated back.
+     - ``narrow`` (``FIGURE selection_cycles_narrow``)
+   * - R6
+     - At 4 lanes a pass exceeds 3,072 cycles.
+     - high
+     - Evaluation steps only valid first subchannels (at least 4 cycles a slot).
+       LANES is chosen from the measured cycle counts and the cell count.
+     - ``workload``, ``narrow``, the trial synthesis record in ``runs/``
+   * - R7
+     - Four mirrored macro pairs with 8 um channels do not fit the western
+       region that the plan gave them.
+     - medium
+     - The western region is sized from the macro rows (about 172 um).
+     - the placement run and the floorplan check
+   * - R8
+     - The intake's slot write into the RSSI history collides with evaluation
+       reads, which can use a history bank in every cycle.
+     - medium
+     - A finished slot waits in a holding register and is written when the
+       evaluation ends. A pass sees the history as it stood at acceptance.
+     - ``history``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A reservation 2 dB over its threshold gets level 0, the same as a free
+       entry, and is offered to the MAC.
+     - high
+     - The level is 0 at or below the threshold, and otherwise the excess in
+       3 dB steps rounded up, saturated at 31.
+     - ``empty`` (excesses of 0, 1, 3 and 4 dB), model unit tests
+   * - S2
+     - Firmware writes the thresholds again while a copy waits for a pass to
+       end, so the core samples a mix of old and new bits, or the second write
+       never reaches the core. A fabric reset in that window changes the source
+       under the core.
+     - high
+     - Writes to the copied registers wait in AHB wait states while a copy is
+       pending. The core samples into staging and commits only after a guard
+       in which no fabric reset is seen.
+     - ``config``, ``resets``
+   * - S3
+     - A core reset alone flips the pass-done toggle and reports a pass that
+       never ran, and the core then runs on reset thresholds while firmware
+       reads back the programmed ones.
+     - high
+     - The status return is a four-phase handshake that reports only a rising
+       done level. After a core reset the core asks for a fresh copy and
+       accepts no request until it has one.
+     - ``resets``, ``reset_core``
+   * - S4
+     - The slot in progress at the end of a core reset is written into the
+       history as a complete slot, with low RSSI.
+     - medium
+     - Estimates are discarded until the first slot strobe after the sweep.
+       Only slots received from their start are written.
+     - ``reset_core``
+   * - S5
+     - The RSSI average has no defined samples when earlier periods fall
+       outside the history or in the future, and no defined value without a
+       sample, so the sort order is undefined.
+     - medium
+     - Sample ages are defined from the open slot, and an average without a
+       sample is 255.
+     - ``history``, model unit tests
+   * - S6
+     - The priority returned with a tied level depends on arrival order, and
+       the priority of equal levels across a candidate's subchannels is not
+       defined.
+     - low
+     - Arrival order at a map entry is free in this revision, so a test accepts
+       any tied priority. Across subchannels the lowest subchannel's priority
+       is returned.
+     - ``merge``
