@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=narrow",
@@ -70,7 +70,9 @@
       "+test=merge +seed=6",
       "+test=random1 +seed=7 +fabric_phase_ps=2700",
       "+test=random2 +seed=8 +fabric_phase_ps=500",
-      "+test=resets +seed=9"
+      "+test=resets +seed=9",
+      "+test=resets +seed=10 +sweep_first=1 +fabric_phase_ps=2100",
+      "+test=config +seed=11 +fabric_phase_ps=3700"
     ]
   },
   "spec": "doc/interface.rst",
