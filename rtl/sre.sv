@@ -133,6 +133,7 @@ module sre #(
   sre_intake u_intake (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .port_rst_n     (port_rst_n),
     .scan_en        (test_enable),
     .dmd_ctrl_valid (dmd_ctrl_valid),
     .dmd_ctrl_ready (dmd_ctrl_ready),

@@ -1,6 +1,7 @@
 module sre_intake (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   input  logic         dmd_ctrl_valid,
@@ -542,7 +543,9 @@ module sre_intake (
              || hist_wr_valid || hist_clear;
 
   // control records
-  assign dmd_ctrl_ready = rst_n && sweep_done && !proj_active && (rec_state == REC_IDLE);
+  // the port reset is a copy of the core reset synchronizer with few loads,
+  // so that ready falls at the assertion without the core reset tree in its path
+  assign dmd_ctrl_ready = port_rst_n && sweep_done && !proj_active && (rec_state == REC_IDLE);
   assign rec_take = dmd_ctrl_valid && dmd_ctrl_ready;
   assign record_pending = (rec_state != REC_IDLE);
 
