@@ -292,10 +292,14 @@ the count is 0.
 
 Accepted records are written into the reservation table in arrival order,
 record n (counted from 0 after each core reset, modulo 2,048) at entry n,
-replacing the record that entry held. ``dmd_ctrl_ready`` is low during a core
+replacing the record that entry held. The RSRP of all the record's
+subchannels is read from the snapshot at once, and a record taken in the cycle
+of a slot strobe uses the new snapshot. ``dmd_ctrl_ready`` is low during a core
 reset and the memory sweep, while the previous record is being measured (at
-most 40 cycles), and during the projection phase of a pass. A record accepted
-during a pass takes part in later passes only.
+most 16 cycles), and during the projection phase of a pass. A record taken up
+to the cycle in which a request is accepted is written before that pass
+projects and takes part in it. A record taken later takes part in later passes
+only.
 
 Selection pass
 --------------
@@ -355,7 +359,7 @@ candidate has a level of k or less, one beat is sent with ``mac_res_last`` and
 and ``mac_res_short`` hold on every beat. The outputs of a beat hold until it
 is taken.
 
-At 8 lanes a pass of the measured workload (2,048 reservations, about 3,000
+With the 4 lanes of this revision a pass of the measured workload (2,048 reservations, about 3,000
 map updates, W = 256, N = 27, L = 1) ends within 3,072 cycles from acceptance
 to the last beat taken, with ``mac_res_ready`` high.
 
@@ -451,6 +455,10 @@ Meeting points
      - held in wait states until the copy is taken
    * - slot strobe during a pass
      - the pass keeps its history; the slot is written when the evaluation ends
+   * - slot strobe in the cycle a request is accepted
+     - the request is taken first: "now" is the slot that the strobe finishes
+   * - control record in the cycle a request is accepted
+     - the record takes part in the pass
 
 Resets
 ------
