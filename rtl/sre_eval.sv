@@ -115,7 +115,7 @@ module sre_eval #(
   logic [2:0]  prio_pair [2];
   logic [4:0]  level_max;
   logic [2:0]  prio_max;
-  logic [12:0] rssi_sum;
+  logic [10:0] rssi_half [4];
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -143,9 +143,43 @@ module sre_eval #(
       level_max = level_pair[0];
       prio_max = prio_pair[0];
     end
+    for (int j = 0; j < 4; j++) begin
+      rssi_half[j] = 11'(mid_sum[2*j]) + 11'(mid_sum[2*j+1]);
+    end
+  end
+
+  // stage b registers; the rssi sum takes one more stage to fit the cycle
+  logic        late_valid;
+  logic        late_last;
+  logic [7:0]  late_slot;
+  logic [4:0]  late_subch;
+  logic [4:0]  late_level;
+  logic [2:0]  late_prio;
+  logic [10:0] late_half [4];
+  logic [12:0] rssi_sum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      late_valid <= 1'b0;
+      late_last <= 1'b0;
+    end else begin
+      late_valid <= mid_valid;
+      late_last <= mid_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_slot <= mid_slot;
+    late_subch <= mid_subch;
+    late_level <= level_max;
+    late_prio <= prio_max;
+    late_half <= rssi_half;
+  end
+
+  always_comb begin
     rssi_sum = '0;
-    for (int g = 0; g < 8; g++) begin
-      rssi_sum = rssi_sum + {3'b0, mid_sum[g]};
+    for (int j = 0; j < 4; j++) begin
+      rssi_sum = rssi_sum + 13'(late_half[j]);
     end
   end
 
@@ -155,16 +189,16 @@ module sre_eval #(
       out_valid <= 1'b0;
       out_last <= 1'b0;
     end else begin
-      out_valid <= mid_valid;
-      out_last <= mid_last;
+      out_valid <= late_valid;
+      out_last <= late_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_slot <= mid_slot;
-    out_subch <= mid_subch;
-    out_level <= level_max;
-    out_prio <= prio_max;
+    out_slot <= late_slot;
+    out_subch <= late_subch;
+    out_level <= late_level;
+    out_prio <= late_prio;
     out_rssi <= rssi_sum;
   end
 

@@ -44,10 +44,8 @@ module sre_intake (
     REC_WRITE
   } rec_state_t;
 
-  function automatic logic [22:0] square(input logic [11:0] value);
-    logic signed [23:0] wide;
-    wide = 24'($signed(value));
-    return 23'(wide * wide);
+  function automatic logic [11:0] magnitude(input logic [11:0] value);
+    return value[11] ? 12'(-$signed(value)) : value;
   endfunction
 
   // input registers
@@ -73,6 +71,12 @@ module sre_intake (
   logic        beat_accept;
 
   // power pipeline
+  logic        mag_valid;
+  logic        mag_strobe;
+  logic [5:0]  mag_entry;
+  logic [11:0] mag_i [8];
+  logic [11:0] mag_q [8];
+  logic        mag_gclk;
   logic        sq_valid;
   logic        sq_strobe;
   logic [5:0]  sq_entry;
@@ -150,10 +154,15 @@ module sre_intake (
   logic [31:0]  rec_take_subch;
   logic         part_go;
   logic         part_gclk;
-  logic [33:0]  part_sum_next [8];
-  logic [9:0]   part_cnt_next [8];
-  logic [33:0]  part_sum [8];
-  logic [9:0]   part_cnt [8];
+  logic [32:0]  pair_sum_next [16];
+  logic [8:0]   pair_cnt_next [16];
+  logic [32:0]  pair_sum [16];
+  logic [8:0]   pair_cnt [16];
+  logic [33:0]  quad_sum [8];
+  logic [9:0]   quad_cnt [8];
+  logic [34:0]  oct_sum [4];
+  logic [10:0]  oct_cnt [4];
+  logic [1:0]   sum_step;
   logic [36:0]  total_full;
   logic [12:0]  total_cnt_next;
   logic [31:0]  total_sum;
@@ -226,29 +235,55 @@ module sre_intake (
     end
   end
 
+  // magnitudes, a stage of their own so that the squares fit the cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mag_valid <= 1'b0;
+      mag_strobe <= 1'b0;
+    end else begin
+      mag_valid <= beat_accept;
+      mag_strobe <= in_strobe;
+    end
+  end
+
+  sre_clock_gate u_mag_gate (
+    .clk     (clk),
+    .en      (beat_accept),
+    .test_en (scan_en),
+    .gclk    (mag_gclk)
+  );
+
+  always_ff @(posedge mag_gclk) begin
+    mag_entry <= in_entry;
+    for (int k = 0; k < 8; k++) begin
+      mag_i[k] <= magnitude(in_i[12*k +: 12]);
+      mag_q[k] <= magnitude(in_q[12*k +: 12]);
+    end
+  end
+
   // squares
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sq_valid <= 1'b0;
       sq_strobe <= 1'b0;
     end else begin
-      sq_valid <= beat_accept;
-      sq_strobe <= in_strobe;
+      sq_valid <= mag_valid;
+      sq_strobe <= mag_strobe;
     end
   end
 
   sre_clock_gate u_sq_gate (
     .clk     (clk),
-    .en      (beat_accept),
+    .en      (mag_valid),
     .test_en (scan_en),
     .gclk    (sq_gclk)
   );
 
   always_ff @(posedge sq_gclk) begin
-    sq_entry <= in_entry;
+    sq_entry <= mag_entry;
     for (int k = 0; k < 8; k++) begin
-      sq_i[k] <= square(in_i[12*k +: 12]);
-      sq_q[k] <= square(in_q[12*k +: 12]);
+      sq_i[k] <= 23'(24'(mag_i[k]) * 24'(mag_i[k]));
+      sq_q[k] <= 23'(24'(mag_q[k]) * 24'(mag_q[k]));
     end
   end
 
@@ -423,7 +458,7 @@ module sre_intake (
     end
   end
 
-  assign strobe_inflight = in_strobe || sq_strobe || pair_strobe || pw_strobe || acc_strobe || snap_taken;
+  assign strobe_inflight = in_strobe || mag_strobe || sq_strobe || pair_strobe || pw_strobe || acc_strobe || snap_taken;
 
   // rssi conversion sequence
   always_ff @(posedge clk) begin
@@ -569,7 +604,7 @@ module sre_intake (
       rec_count <= '0;
       total_valid <= 1'b0;
     end else begin
-      total_valid <= (rec_state == REC_SUM);
+      total_valid <= (rec_state == REC_SUM) && (sum_step == 2'd2);
       case (rec_state)
         REC_IDLE: begin
           if (rec_take && dmd_ctrl_data[25:21] != 5'd0) begin
@@ -582,7 +617,9 @@ module sre_intake (
           end
         end
         REC_SUM: begin
-          rec_state <= REC_CONVERT;
+          if (sum_step == 2'd2) begin
+            rec_state <= REC_CONVERT;
+          end
         end
         REC_CONVERT: begin
           if (rsrp_valid) begin
@@ -629,36 +666,57 @@ module sre_intake (
     .gclk    (part_gclk)
   );
 
+  // the 32 masked sums are added one level of pairs a cycle
   always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      part_sum_next[g] = '0;
-      part_cnt_next[g] = '0;
-      for (int s = 4*g; s < 4*g + 4; s++) begin
+    for (int p = 0; p < 16; p++) begin
+      pair_sum_next[p] = '0;
+      pair_cnt_next[p] = '0;
+      for (int s = 2*p; s < 2*p + 2; s++) begin
         if (rec_take_subch[s]) begin
-          part_sum_next[g] = part_sum_next[g] + 34'(snap_sum[KIND_RSRP*32 + s]);
-          part_cnt_next[g] = part_cnt_next[g] + 10'(snap_cnt[KIND_RSRP*32 + s]);
+          pair_sum_next[p] = pair_sum_next[p] + 33'(snap_sum[KIND_RSRP*32 + s]);
+          pair_cnt_next[p] = pair_cnt_next[p] + 9'(snap_cnt[KIND_RSRP*32 + s]);
         end
       end
     end
   end
 
   always_ff @(posedge part_gclk) begin
-    part_sum <= part_sum_next;
-    part_cnt <= part_cnt_next;
+    pair_sum <= pair_sum_next;
+    pair_cnt <= pair_cnt_next;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 8; q++) begin
+      quad_sum[q] <= 34'(pair_sum[2*q]) + 34'(pair_sum[2*q + 1]);
+      quad_cnt[q] <= 10'(pair_cnt[2*q]) + 10'(pair_cnt[2*q + 1]);
+    end
+    for (int o = 0; o < 4; o++) begin
+      oct_sum[o] <= 35'(quad_sum[2*o]) + 35'(quad_sum[2*o + 1]);
+      oct_cnt[o] <= 11'(quad_cnt[2*o]) + 11'(quad_cnt[2*o + 1]);
+    end
+  end
+
+  // steps of the sum: the pairs are in, then the quads, then the octets
+  always_ff @(posedge clk) begin
+    if (rec_state == REC_SUM) begin
+      sum_step <= sum_step + 2'd1;
+    end else begin
+      sum_step <= 2'd0;
+    end
   end
 
   // saturation at the end gives the same result as saturating each addition
   always_comb begin
     total_full = '0;
     total_cnt_next = '0;
-    for (int g = 0; g < 8; g++) begin
-      total_full = total_full + 37'(part_sum[g]);
-      total_cnt_next = total_cnt_next + 13'(part_cnt[g]);
+    for (int o = 0; o < 4; o++) begin
+      total_full = total_full + 37'(oct_sum[o]);
+      total_cnt_next = total_cnt_next + 13'(oct_cnt[o]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rec_state == REC_SUM) begin
+    if (rec_state == REC_SUM && sum_step == 2'd2) begin
       total_sum <= (total_full[36:32] != '0) ? '1 : total_full[31:0];
       total_cnt <= total_cnt_next;
     end
