@@ -195,6 +195,8 @@ module sre_tb;
   // reset bookkeeping
   int core_epoch;
   int fabric_epoch;
+  int forks_left [5];
+  int midpass_pc;
   longint core_assert_cycle;
   longint core_release_cycle;
   longint fabric_assert_cycle;
@@ -1027,24 +1029,33 @@ module sre_tb;
     if (midpass) begin
       midpass_delay = int'(case_mem[pc][15:0]);
       pc++;
+      // join_none and a count: the simulator's split code loses the sync of a plain join
+      midpass_pc = pc;
+      forks_left[0] = 2;
       fork
-        wait_pass(accept_cycle, completed);
+        begin
+          wait_pass(accept_cycle, completed);
+          forks_left[0]--;
+        end
         begin
           while (core_cycle < accept_cycle + midpass_delay)
             @(core_drive);
-          while (case_mem[pc][63:56] != 8'h0F) begin
-            if (pc >= CASE_WORDS || $isunknown(case_mem[pc]))
+          while (case_mem[midpass_pc][63:56] != 8'h0F) begin
+            if (midpass_pc >= CASE_WORDS || $isunknown(case_mem[midpass_pc]))
               fail($sformatf("midpass block of the request at case word %0d has no end", request_pc));
-            if (case_mem[pc][63:56] != 8'h04)
+            if (case_mem[midpass_pc][63:56] != 8'h04)
               end_estimates();
-            replay_simple_event(pc, handled);
+            replay_simple_event(midpass_pc, handled);
             if (!handled)
-              fail($sformatf("opcode %h not allowed inside MIDPASS (case word %0d)", case_mem[pc][63:56], pc));
+              fail($sformatf("opcode %h not allowed inside MIDPASS (case word %0d)", case_mem[midpass_pc][63:56], midpass_pc));
           end
           end_estimates();
-          pc++;
+          midpass_pc++;
+          forks_left[0]--;
         end
-      join
+      join_none
+      wait (forks_left[0] == 0);
+      pc = midpass_pc;
     end else
       wait_pass(accept_cycle, completed);
     if (!completed)
@@ -1539,51 +1550,63 @@ module sre_tb;
     if (do_core)
       assert_core_reset();
     settle_reset();
+    // join_none and a count: the simulator's split code loses the sync of a plain join
+    forks_left[1] = 3;
     fork
-      if (do_core) begin
-        repeat (8) @(core_drive);
-        safe_delay(core_phase - DRIVE_PS);
-        release_core_reset();
-        if (early_armed) begin
-          bg_hold = 1'b1;
-          mac_req_valid = 1'b1;
-          mac_req_start = early_start;
-          mac_req_length = early_length;
-          mac_req_subch = early_subch;
-          mac_req_priority = early_priority;
-          mac_req_period = 10'd0;
+      begin
+        if (do_core) begin
+          repeat (8) @(core_drive);
+          safe_delay(core_phase - DRIVE_PS);
+          release_core_reset();
+          if (early_armed) begin
+            bg_hold = 1'b1;
+            mac_req_valid = 1'b1;
+            mac_req_start = early_start;
+            mac_req_length = early_length;
+            mac_req_subch = early_subch;
+            mac_req_priority = early_priority;
+            mac_req_period = 10'd0;
+          end
         end
+        forks_left[1]--;
       end
-      if (do_fabric) begin
-        // a write during the reset must be ignored
-        @(fabric_drive);
-        safe_delay(fabric_period_ps / 2.0);
-        if (!ahb_busy)
-          ahb_access(1'b1, ADDR_IRQ_ENABLE, 32'h1, 1'b1, value);
-        while (fabric_cycle < fabric_assert_cycle + 8)
+      begin
+        if (do_fabric) begin
+          // a write during the reset must be ignored
           @(fabric_drive);
-        safe_delay(fabric_phase - DRIVE_PS);
-        release_fabric_reset();
-        // an access in the first cycle after the release may be ignored, never held or wrong
-        if (!ahb_busy) begin
-          ahb_access(1'b0, ADDR_ID, 32'b0, 1'b1, value);
-          if (value !== ID_VALUE && value !== 32'b0)
-            fail($sformatf("ID read in the first cycle after the fabric reset gave %h", value));
-        end
-      end
-      if (do_core && !do_fabric) begin
-        // an access in the first fabric cycle after the core release
-        wait (rst_core_n === 1'b1);
-        if (ahb_busy) begin
-          while (ahb_busy)
-            @(fabric_drive);
           safe_delay(fabric_period_ps / 2.0);
+          if (!ahb_busy)
+            ahb_access(1'b1, ADDR_IRQ_ENABLE, 32'h1, 1'b1, value);
+          while (fabric_cycle < fabric_assert_cycle + 8)
+            @(fabric_drive);
+          safe_delay(fabric_phase - DRIVE_PS);
+          release_fabric_reset();
+          // an access in the first cycle after the release may be ignored, never held or wrong
+          if (!ahb_busy) begin
+            ahb_access(1'b0, ADDR_ID, 32'b0, 1'b1, value);
+            if (value !== ID_VALUE && value !== 32'b0)
+              fail($sformatf("ID read in the first cycle after the fabric reset gave %h", value));
+          end
         end
-        ahb_access(1'b0, ADDR_ID, 32'b0, 1'b1, value);
-        if (value !== ID_VALUE)
-          fail($sformatf("ID read in the first fabric cycle after the core reset gave %h", value));
+        forks_left[1]--;
       end
-    join
+      begin
+        if (do_core && !do_fabric) begin
+          // an access in the first fabric cycle after the core release
+          wait (rst_core_n === 1'b1);
+          if (ahb_busy) begin
+            while (ahb_busy)
+              @(fabric_drive);
+            safe_delay(fabric_period_ps / 2.0);
+          end
+          ahb_access(1'b0, ADDR_ID, 32'b0, 1'b1, value);
+          if (value !== ID_VALUE)
+            fail($sformatf("ID read in the first fabric cycle after the core reset gave %h", value));
+        end
+        forks_left[1]--;
+      end
+    join_none
+    wait (forks_left[1] == 0);
   endtask
 
   task automatic rt_iteration(input int kind, input bit status_mode, input int offset);
@@ -1637,14 +1660,21 @@ module sre_tb;
 
     if (!status_mode) begin
       reference = core_cycle + 12;
+      // join_none and a count: the simulator's split code loses the sync of a plain join
+      forks_left[2] = 2;
       fork
         begin
           while (core_cycle < reference)
             @(core_drive);
           rt_config_write();
+          forks_left[2]--;
         end
-        sweep_reset(do_core, do_fabric, reference + offset);
-      join
+        begin
+          sweep_reset(do_core, do_fabric, reference + offset);
+          forks_left[2]--;
+        end
+      join_none
+      wait (forks_left[2] == 0);
     end else begin
       bg_quiesce();
       random_request(start, window, subch_count, priority_value);
@@ -1662,14 +1692,21 @@ module sre_tb;
       if (!last_waiting)
         fail({label, ": pass ended without offering a held last beat"});
       reference = core_cycle + 6;
+      // join_none and a count: the simulator's split code loses the sync of a plain join
+      forks_left[3] = 2;
       fork
         begin
           while (core_cycle < reference - 1)
             @(core_drive);
           last_release = 1'b1;
+          forks_left[3]--;
         end
-        sweep_reset(do_core, do_fabric, reference + offset);
-      join
+        begin
+          sweep_reset(do_core, do_fabric, reference + offset);
+          forks_left[3]--;
+        end
+      join_none
+      wait (forks_left[3] == 0);
       @(core_drive);
       result_mode = RES_RANDOM;
       last_release = 1'b0;
@@ -1817,6 +1854,28 @@ module sre_tb;
   endtask
 
   // main
+  task automatic initial_reset();
+    core_assert_cycle = 0;
+    fabric_assert_cycle = 0;
+    // join_none and a count: the simulator's split code loses the sync of a plain join
+    forks_left[4] = 2;
+    fork
+      begin
+        repeat (random_timing ? random_range(10, 24) : 12) @(core_drive);
+        safe_delay(real'(random_range(40, int'(core_period_ps) - 80)));
+        release_core_reset();
+        forks_left[4]--;
+      end
+      begin
+        repeat (random_timing ? random_range(9, 14) : 10) @(fabric_drive);
+        safe_delay(real'(random_range(40, 3900)));
+        release_fabric_reset();
+        forks_left[4]--;
+      end
+    join_none
+    wait (forks_left[4] == 0);
+  endtask
+
   initial begin
     // inputs at rest
     rst_core_n = 1'b0;
@@ -1943,20 +2002,7 @@ module sre_tb;
     started = 1'b1;
 
     // reset both domains, longer than the minimum and released at unrelated times
-    core_assert_cycle = 0;
-    fabric_assert_cycle = 0;
-    fork
-      begin
-        repeat (random_timing ? random_range(10, 24) : 12) @(core_drive);
-        safe_delay(real'(random_range(40, int'(core_period_ps) - 80)));
-        release_core_reset();
-      end
-      begin
-        repeat (random_timing ? random_range(9, 14) : 10) @(fabric_drive);
-        safe_delay(real'(random_range(40, 3900)));
-        release_fabric_reset();
-      end
-    join
+    initial_reset();
     core_grace_cycle = 0;
     fabric_grace_cycle = 0;
     result_mode = random_timing ? RES_RANDOM : RES_ALWAYS;
