@@ -1,0 +1,30 @@
+include flow/Makefile.stages
+
+SIGNOFF_CONFIG = signoff/sre.toml
+SIGNOFF_JOBS ?= 4
+
+.PHONY: all check model cases bench function early floorplan-check signoff
+
+all: place
+
+# the project's test command: model, function sign-off, flow and floorplan checks
+check:
+	bash scripts/check.sh
+
+model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+cases:
+	python3 tests/gen_cases.py
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+early: $(BUILD_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+floorplan-check: $(BUILD_DIR)/placed.def
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/placed.def --settings flow/settings.mk --synth-report $(BUILD_DIR)/synth.rpt
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

@@ -1,0 +1,34 @@
+#!/bin/bash
+# runs every step of the test command; a step that cannot run counts as failed
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/check
+passed=0
+failed=0
+failures=""
+
+step() {
+  name=$1
+  shift
+  echo "== $name: $*"
+  start=$(date +%s)
+  if "$@" > "build/check/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($(( $(date +%s) - start )) s)"
+  fi
+  tail -n 15 "build/check/$name.log"
+}
+
+step model make model
+step function make function
+step flow make place
+step early make early
+step floorplan make floorplan-check
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
