@@ -7,6 +7,7 @@ set reports $::env(REPORTS_DIR)
 # global placement with timing
 buffer_ports
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+source $::env(FLOW_DIR)/spares.tcl
 
 # electrical repair and legal placement, twice, since legalizing lengthens some of the repaired nets
 estimate_parasitics -placement
@@ -33,6 +34,7 @@ report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {fanou
 report_checks -path_delay max -sort_by_slack -format end -group_path_count 300 -digits 1 > $reports/place_setup_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/place_electrical.rpt
 check_setup -verbose > $reports/place_check_setup.rpt
+source $::env(FLOW_DIR)/merge_slack.tcl
 
 # threshold mix of the standard cells
 set flavours [dict create L 0 R 0 SL 0]

@@ -25,3 +25,7 @@ SCAN_ENABLE_PORT ?= scan_en
 # placement
 PLACE_DENSITY ?= 0.62
 PLACE_SEED ?= 1
+# spare gates of each kind in every island, and the setup slack kept on the map merge
+# the layout stage's environment does not list these two, so they are exported
+export SPARE_COUNT ?= 10
+export MERGE_SLACK_LIMIT ?= 60.0

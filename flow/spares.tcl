@@ -13,15 +13,23 @@ set spare_kinds {
   inv INVx1_ASAP7_75t_L
 }
 
-# fixed cells by row, so that an island avoids taps, end caps and earlier islands
-proc row_obstacles {block row} {
+# fixed cells, so that an island avoids taps, end caps, memories and earlier islands
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc row_obstacles {row} {
+  global fixed_boxes
   set box [$row getBBox]
   set found {}
-  foreach inst [$block getInsts] {
-    if {![$inst isFixed]} continue
-    set cell [$inst getBBox]
-    if {[$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin] && [$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin]} {
-      lappend found [list [$cell xMin] [$cell xMax]]
+  foreach cell $fixed_boxes {
+    lassign $cell x0 y0 x1 y1
+    if {$y0 < [$box yMax] && $y1 > [$box yMin] && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+      lappend found [list $x0 $x1]
     }
   }
   return $found
@@ -34,14 +42,18 @@ proc is_free {obstacles x0 x1} {
   return 1
 }
 
-# packs the island's cells into the rows nearest y_centre, each row from x_edge towards
-# x_edge + direction * width, and fixes them there
+# packs the cells into the rows nearest y_centre and fixes them there. Each row is filled from
+# x_edge towards x_edge + direction * width, or across a window centred on x_edge for direction 0.
 proc place_island {block masters x_edge direction width y_centre} {
+  global fixed_boxes
+  switch -- $direction {
+    1 { set low $x_edge; set high [expr {$x_edge + $width}] }
+    -1 { set low [expr {$x_edge - $width}]; set high $x_edge }
+    default { set low [expr {$x_edge - $width / 2}]; set high [expr {$x_edge + $width / 2}]; set direction 1 }
+  }
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    set low [expr {$direction > 0 ? $x_edge : $x_edge - $width}]
-    set high [expr {$direction > 0 ? $x_edge + $width : $x_edge}]
     if {[$box xMax] <= $low || [$box xMin] >= $high} continue
     set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y_centre)}]
     lappend rows [list $distance $row [expr {max($low, [$box xMin])}] [expr {min($high, [$box xMax])}]]
@@ -55,7 +67,7 @@ proc place_island {block masters x_edge direction width y_centre} {
     set origin [lindex [$row getOrigin] 0]
     set low [expr {$origin + $site * int(ceil(double($low - $origin) / $site))}]
     set high [expr {$origin + $site * int(floor(double($high - $origin) / $site))}]
-    set obstacles [row_obstacles $block $row]
+    set obstacles [row_obstacles $row]
     set cursor [expr {$direction > 0 ? $low : $high}]
     while {[llength $masters] > 0} {
       lassign [lindex $masters 0] name master
@@ -70,6 +82,8 @@ proc place_island {block masters x_edge direction width y_centre} {
       $inst setLocation $x [lindex [$row getOrigin] 1]
       $inst setPlacementStatus FIRM
       lappend obstacles [list $x [expr {$x + $cell_width}]]
+      set box [$inst getBBox]
+      lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       lappend placed $inst
       set cursor [expr {$direction > 0 ? $x + $cell_width : $x}]
       set masters [lrange $masters 1 end]
@@ -81,23 +95,23 @@ proc place_island {block masters x_edge direction width y_centre} {
   return $placed
 }
 
-# one island: a tie-low cell and spare_count gates of each kind, inputs tied low, outputs open
+# an island of spare_count gates of each kind, inputs tied to its own tie-low cell, outputs open
 proc add_island {block island x_edge direction y_centre} {
   global db dbu spare_count spare_kinds
   set masters [list [list ${island}_tie [$db findMaster TIELOx1_ASAP7_75t_L]]]
-  set row_width 0
+  set gate_width 0
   for {set index 0} {$index < $spare_count} {incr index} {
     foreach {kind master_name} $spare_kinds {
       set master [$db findMaster $master_name]
       lappend masters [list ${island}_${kind}_$index $master]
-      incr row_width [$master getWidth]
+      incr gate_width [$master getWidth]
     }
   }
 
-  # about as many rows as the island is wide
-  set row_height [[lindex [$block getRows] 0] getBBox]
-  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-  set width [expr {int(ceil(sqrt(double($row_width) * $spare_count * $row_height)))}]
+  # about square
+  set row_box [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
+  set width [expr {int(ceil(sqrt(double($gate_width) * $row_height)))}]
   set cells [place_island $block $masters $x_edge $direction $width $y_centre]
 
   set tie [lindex $cells 0]
@@ -123,18 +137,19 @@ proc add_island {block island x_edge direction y_centre} {
 
 set spare_names {}
 
-# map banks: beside each register file, on the side away from its pins and outside its halo
+# beside each map bank's register file, away from its pins and outside its halo
 set files {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    lappend files $inst
+    lappend files [$inst getName]
   }
 }
 if {[llength $files] != 8} {
   error "expected 8 register files for the spare islands, found [llength $files]"
 }
-foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $files] {
-  if {![regexp {g_bank\[(\d+)\]} [$inst getName] -> bank]} {
+foreach name [lsort -dictionary $files] {
+  set inst [$block findInst $name]
+  if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
     error "no bank number in [$inst getName]"
   }
   set box [$inst getBBox]
@@ -154,7 +169,7 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b get
   }
 }
 
-# register block: centred on its cells after global placement
+# register block, centred on its cells after global placement
 set x_sum 0.0
 set y_sum 0.0
 set count 0
@@ -171,8 +186,7 @@ if {$count == 0} {
 set x_centre [expr {round($x_sum / $count)}]
 set y_centre [expr {round($y_sum / $count)}]
 puts [format "register block: %d cells, centre (%.3f %.3f) um" $count [expr {double($x_centre) / $dbu}] [expr {double($y_centre) / $dbu}]]
-set island_width [expr {round(4.0 * $dbu)}]
-lappend spare_names {*}[add_island $block spare_regs [expr {$x_centre - $island_width / 2}] 1 $y_centre]
+lappend spare_names {*}[add_island $block spare_regs $x_centre 0 $y_centre]
 
 # kept by repair and the later stages
 global_connect
