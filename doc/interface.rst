@@ -359,9 +359,10 @@ candidate has a level of k or less, one beat is sent with ``mac_res_last`` and
 and ``mac_res_short`` hold on every beat. The outputs of a beat hold until it
 is taken.
 
-With the 4 lanes of this revision a pass of the measured workload (2,048 reservations, about 3,000
-map updates, W = 256, N = 27, L = 1) ends within 3,072 cycles from acceptance
-to the last beat taken, with ``mac_res_ready`` high.
+With the 4 lanes of this revision a pass of the measured workload (2,048
+reservations, about 3,000 map updates, W = 256, N = 27, L = 1) ends within
+3,072 cycles from acceptance to the last beat taken, with ``mac_res_ready``
+high.
 
 Registers
 ---------

@@ -171,6 +171,71 @@ the west through the memories to the MAC pins in the east.
 * The intake sits at the west end of the middle band, beside the demodulator
   pins.
 
+Size and lane count
+-------------------
+
+``LANES`` sets the width of projection, crossbar, evaluation and the sorter.
+It is the lane count nearest 80,000 cells among those whose measured workload
+and 4-subchannel runs stay within 3,072 cycles. Every count from 4 to 8 meets
+the cycle limit, so the block has 4 lanes (``runs/lanes.rst``). The cells of
+each unit at 4 lanes, from a trial synthesis that kept the hierarchy, are
+below. The flat synthesis of the current RTL gives 99,426 cells, more than
+these because the full-adder cell is barred and three paths gained a stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - intake (two banks of 64 accumulators, squares, dB conversion)
+     - 27,874
+   * - sorter
+     - 24,826
+   * - projection lanes
+     - 10,392
+   * - margin map with its row read
+     - 7,693
+   * - evaluation lanes
+     - 6,092
+   * - RSSI average
+     - 5,349
+   * - threshold
+     - 2,940
+   * - evaluation feed
+     - 2,682
+   * - configuration copy, core side
+     - 2,277
+   * - RSSI history
+     - 2,034
+   * - registers
+     - 1,751
+   * - sequencer
+     - 1,349
+   * - crossbar
+     - 1,245
+   * - reservation table and top
+     - 350
+   * - total
+     - 96,854
+
+The intake is nearly three times the first estimate, because every one of the
+32 subchannels keeps a sum and a count for each kind in the slot in progress
+and in the snapshot of the finished slot.
+
+Outline
+-------
+
+The core is sized from 56% utilization of the cell area and the memory area.
+The cells of the synthesized netlist cover 14,781 um2 by their LEF sizes and
+the 24 memories 13,483 um2, so the core needs 50,471 um2. The die is the 1.5:1
+rectangle whose core, 2.16 um inside it, has that area: its height is rounded
+up to two rows (2.16 um) and its width to the site. This gives a die of
+282.10 x 187.92 um and a core of 277.78 x 183.60 um (51,000 um2). The western
+region holds the memory rows, four mirrored pairs of 2 x 16.72 um with 8 um
+channels and 2 um between pairs, about 172 um. The east region takes the rest,
+about 106 um. The outline is fixed at RTL freeze, and until then follows the
+synthesized area.
+
 Power
 -----
 
