@@ -1,7 +1,7 @@
 include flow/Makefile.stages
 
 SIGNOFF_CONFIG = signoff/sre.toml
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 
 .PHONY: all check model cases bench function early floorplan-check signoff
 
@@ -18,7 +18,7 @@ cases:
 	python3 tests/gen_cases.py
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 early: $(BUILD_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -26,5 +26,6 @@ early: $(BUILD_DIR)/placed.def
 floorplan-check: $(BUILD_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/placed.def --settings flow/settings.mk --synth-report $(BUILD_DIR)/synth.rpt
 
+# a whole run at this size needs most of the memory with 4 jobs
 signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j 4

@@ -66,7 +66,7 @@ the table of runs and a record of each.
 | --- | --- |
 | `make check` | the test command: model tests, function sign-off, flow through placement, early sign-off, floorplan check |
 | `make place` | synthesis, floorplan and placement under `build/sre/` |
-| `make function` | `signoff` checks lock, design, bench and mutants |
+| `make function` | `signoff` checks lock, design, bench, coverage and mutants |
 | `make early` | `signoff run --early` on the placed design |
 | `make cases` | writes `tests/cases/*.hex` again from the model |
 
