@@ -55,3 +55,5 @@ define run_layout
 	  || { tail -20 $(BUILD_DIR)/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/logs/times.txt
 endef
+
+include tools/eqcheck.mk
