@@ -3,7 +3,7 @@ include flow/Makefile.stages
 SIGNOFF_CONFIG = signoff/sre.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all check model cases bench function early floorplan-check signoff
+.PHONY: all check model cases bench function early floorplan-check signoff equiv
 
 all: place
 
@@ -29,3 +29,6 @@ floorplan-check: $(BUILD_DIR)/placed.def
 # a whole run at this size needs most of the memory with 4 jobs
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j 4
+
+equiv: $(BUILD_DIR)/synth.v
+	$(call run_equiv,$(or $(NETLIST),$(BUILD_DIR)/synth.v))
