@@ -29,3 +29,15 @@ PLACE_SEED ?= 1
 # the layout stage's environment does not list these two, so they are exported
 export SPARE_COUNT ?= 10
 export MERGE_SLACK_LIMIT ?= 60.0
+
+# clock tree: buffer, skew bound (ps) and the hold slack kept by repair (ps)
+# the layout stage's environment does not list the settings below either, so they are exported
+export CTS_BUFFER ?= BUFx12f_ASAP7_75t_SL
+export CTS_MAX_SKEW ?= 40
+export HOLD_MARGIN ?= 5
+
+# routing: the router's iteration limit
+export ROUTE_ITERATIONS ?= 64
+
+# final: fill cells, one kind for each threshold flavour, since the implant differs
+export FILL_CELLS ?= FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*

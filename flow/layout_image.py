@@ -1,0 +1,17 @@
+import os
+
+import pya
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+
+view = pya.LayoutView()
+view.load_layout(os.environ["GDS_FILE"])
+view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
+view.max_hier_levels = 1
+view.zoom_fit()
+
+# routing layers only: the supply mesh above M7 would hide the signal wires
+for layer in view.each_layer():
+    if layer.source_layer in (80, 85, 90, 95):
+        layer.visible = False
+view.save_image(os.environ["IMAGE_FILE"], 2000, 1333)

@@ -1,0 +1,78 @@
+# worst slack and total negative slack of setup and hold at each corner
+proc report_corner_slack {stage file} {
+  set out [open $file w]
+  puts $out [format "%-6s %-6s %10s %12s %8s" corner check "wns (ps)" "tns (ps)" failing]
+  foreach corner {slow fast} {
+    foreach {check side} {setup max hold min} {
+      set worst ""
+      foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+      }
+      set failing [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+      set tns 0.0
+      foreach path $failing {
+        set tns [expr {$tns + [get_property $path slack]}]
+      }
+      set line [format "%-6s %-6s %10.1f %12.1f %8d" $corner $check $worst $tns [llength $failing]]
+      puts $out $line
+      puts "$stage slack: $line"
+    }
+  }
+  close $out
+}
+
+# insertion delay and skew of each clock at each corner, over register and memory clock pins,
+# each pin at the middle of its early and late arrival; clk_core is held to its targets
+proc report_clock_targets {stage file {insertion_limit 380.0} {skew_limit 60.0}} {
+  set out [open $file w]
+  puts $out [format "%-11s %-6s %6s %10s %10s %10s %8s  %s" clock corner sinks "min (ps)" "max (ps)" "mean (ps)" "skew" verdict]
+  set verdicts {}
+  foreach clock {clk_core clk_fabric} {
+    set head "($clock ^) r "
+    set pins [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins]
+    foreach corner {slow fast} {
+      set times {}
+      set latest 0.0
+      set latest_pin ""
+      set earliest ""
+      set earliest_pin ""
+      foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} continue
+        set middle [expr {($early + $late) / 2.0}]
+        lappend times $middle
+        if {$middle > $latest} {
+          set latest $middle
+          set latest_pin [get_full_name $pin]
+        }
+        if {$earliest eq "" || $middle < $earliest} {
+          set earliest $middle
+          set earliest_pin [get_full_name $pin]
+        }
+      }
+      if {[llength $times] == 0} {
+        puts $out [format "%-11s %-6s no sinks found" $clock $corner]
+        lappend verdicts FAIL
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set skew [expr {$latest - $earliest}]
+      set verdict ""
+      if {$clock eq "clk_core"} {
+        set verdict [expr {$latest <= $insertion_limit && $skew <= $skew_limit ? "PASS" : "FAIL"}]
+        lappend verdicts $verdict
+      }
+      set line [format "%-11s %-6s %6d %10.1f %10.1f %10.1f %8.1f  %s" $clock $corner [llength $times] $earliest $latest $mean $skew $verdict]
+      puts $out $line
+      puts $out "    earliest $earliest_pin, latest $latest_pin"
+      puts "$stage clock: $line"
+    }
+  }
+  set summary [expr {"FAIL" in $verdicts ? "FAIL" : "PASS"}]
+  puts $out ""
+  puts $out "clk_core: insertion at most $insertion_limit ps and skew at most $skew_limit ps at every corner: $summary"
+  close $out
+  puts "$stage clock targets: $summary"
+}
