@@ -3,11 +3,11 @@ include flow/Makefile.stages
 SIGNOFF_CONFIG = signoff/sre.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all check model cases bench function early floorplan-check signoff equiv
+.PHONY: all check model cases bench function early floorplan-check route-check signoff equiv
 
-all: place
+all: final
 
-# the project's test command: model, function sign-off, flow and floorplan checks
+# the project's test command: model, function sign-off, flow to GDS, early sign-off, equivalence and own checks
 check:
 	bash scripts/check.sh
 
@@ -25,6 +25,9 @@ early: $(BUILD_DIR)/placed.def
 
 floorplan-check: $(BUILD_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/placed.def --settings flow/settings.mk --synth-report $(BUILD_DIR)/synth.rpt
+
+route-check: $(BUILD_DIR)/final.gds
+	python3 scripts/check_route.py $(BUILD_DIR)/reports
 
 # a whole run at this size needs most of the memory with 4 jobs
 signoff:

@@ -27,7 +27,11 @@ step model make model
 step function make function
 step flow make place
 step early make early
+step equiv make equiv
 step floorplan make floorplan-check
+step route make final
+step route-check make route-check
+step equiv-final make equiv NETLIST=build/sre/final.v
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
