@@ -1,6 +1,11 @@
 include = "signoff/sre.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/sre/synth.v"
+def = "build/sre/final.def"
+gds = "build/sre/final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -72,3 +77,48 @@ build = "python3 tests/faults/move_mac_pin.py build/sre/placed.def"
 command = "python3 scripts/check_floorplan.py --def build/sre/placed.def --settings flow/settings.mk"
 says = "FAIL pins"
 needs = ["build/sre/placed.def"]
+
+# netlist structure
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave never signals an error, so HRESP is always OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "dmd_ctrl_data[39]", "dmd_ctrl_data[40]", "dmd_ctrl_data[41]", "dmd_ctrl_data[42]", "dmd_ctrl_data[43]", "dmd_ctrl_data[44]", "dmd_ctrl_data[45]", "dmd_ctrl_data[46]", "dmd_ctrl_data[47]", "dmd_ctrl_data[48]", "dmd_ctrl_data[49]", "dmd_ctrl_data[50]", "dmd_ctrl_data[51]", "dmd_ctrl_data[52]", "dmd_ctrl_data[53]", "dmd_ctrl_data[54]", "dmd_ctrl_data[55]", "dmd_ctrl_data[56]", "dmd_ctrl_data[57]", "dmd_ctrl_data[58]", "dmd_ctrl_data[59]", "dmd_ctrl_data[60]", "dmd_ctrl_data[61]", "dmd_ctrl_data[62]", "dmd_ctrl_data[63]"]
+reason = "only word transfers exist, NONSEQ and SEQ are told apart from IDLE and BUSY by HTRANS[1], and control record bits 63:39 carry nothing that the block uses"
+
+# crossings between clk_core and clk_fabric
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.cfg_ack", "u_cfg.cfg_valid", "u_cfg.core_need", "u_cfg.stat_done", "u_regs.cfg_req", "u_regs.done_seen"]
+reason = "request and acknowledge levels of the configuration copy and of the status return, and the core's flags, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_pool", "u_regs.cfg_top", "u_regs.g_thr[*].word"]
+reason = "the configuration is held by AHB wait states from request to acknowledge and sampled into staging when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.stat_k", "u_cfg.stat_short", "u_cfg.stat_cand", "u_cfg.stat_surv"]
+reason = "the pass summary is held by the core until acknowledged and captured on the rising edge of the synchronized done"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the core reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the fabric reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fabric_reset.rst_n"]
+modes = ["func"]
+reason = "the synchronized fabric reset enters the core's own synchronizer, which guards the configuration copy against a fabric reset"
