@@ -1,12 +1,13 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design, with the commit of the
+Each row is one run of the flow on the full design; its record names the commit of the
 RTL and scripts it used. Slack is setup at the SS corner with the functional
 constraints (5% derate, 10% on the memories, 24.5 ps uncertainty) and ideal
 clocks, as placement reports it. Overflow is from a global route after
-placement that is not kept. No run has reached the clock tree or detailed
-routing, so the DRC column is empty.
+placement that is not kept, or from the routed run's own global route. The
+DRC column counts the router's markers after routing; the placement runs have
+none. Routed runs report the flow's own slack on extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +83,26 @@ routing, so the DRC column is empty.
      - 
      - 30,633
      - ``placement.rst``
+   * - R1
+     - routed, GDS
+     - 4
+     - +12.8
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 31,870
+     - ``route.rst``, ``signoff.rst``
+   * - R2
+     - routed, GDS
+     - 4
+     - +11.6
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 31,855
+     - ``route.rst``
 
 The cell area is that of the standard cells and memories that placement
 reports (design area). The choice of LANES is recorded in ``lanes.rst``.

@@ -17,27 +17,28 @@ sequencer in the east.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and flow
-through placement are in place; the clock tree, scan stitching, routing, GDS
-and the full sign-off run are not done yet.
+The design is **not signed off**. The whole flow runs from RTL to a routed
+GDS, and the first whole sign-off run has been made on it; what it found open
+is in `signoff/pending` and `runs/signoff.rst`. The RTL is not frozen yet.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | selection pass, measured workload | at most 3,072 cycles | 2,896 cycles | bench `test=workload`, LANES 4 |
 | selection pass, 4-subchannel pool | at most 3,072 cycles | 2,120 cycles | bench `test=narrow` |
 | testbench on RTL | 12 runs pass | 12 of 12 pass | `make function` |
-| coverage | 90% lines and branches | 99.4% lines, 98.7% branches | signoff coverage |
-| size | about 80,000 cells | 99,426 cells after synthesis | P5, P6 |
-| outline | 1.5:1 from 56% utilization | die 282.10 x 187.92 um (1.501) | P5 floorplan |
-| core clock, setup at SS | 813.8 ps | WNS +37.6 ps at placement, ideal clocks | P6 |
-| hold at SS | 8 ps uncertainty | +24.9 ps at placement, ideal clocks | P5 |
-| SLVT share | at most 25% of cells | 7.2% | P5 |
-| insertion delay, skew | 380 ps, 60 ps | not built | |
-| static IR drop | 2.5% per rail | not run | |
-| routing, DRC, LVS | clean | not run | |
+| coverage | 90% lines and branches | 99.4% lines, 98.7% branches | `make function` |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 caught | `make function` |
+| size | about 80,000 cells | 99,426 cells after synthesis | P6 |
+| outline | 1.5:1 from 56% utilization | die 282.10 x 187.92 um (1.501) | P6 |
+| core clock, setup at SS | 813.8 ps | WNS +11.6 ps routed (flow's own extraction) | R2 |
+| hold at SS and FF | 8 ps uncertainty | +12.3 ps and +3.3 ps routed | R2 |
+| clk_core insertion and skew | at most 380 ps and 60 ps | 287.8 ps and 49.4 ps at SS | R2 |
+| SLVT share | at most 25% of cells | 7.2% at placement | P6 |
+| router violations | none | 0 | R2 |
+| equivalence with the RTL | proved | synthesized and placed netlists proved | `make equiv` |
 
-The figures come from commit `38dec8b` and the runs named; `runs/` keeps
-the table of runs and a record of each.
+The figures come from commit `fae0802` and the runs named in `runs/`, which
+keeps the table of runs and a record of each.
 
 ### Closed
 
@@ -46,28 +47,33 @@ the table of runs and a record of each.
 - Reference model (`model/`) with unit tests, and generated test cases
   (`tests/cases/`).
 - Full RTL at LANES 4, chosen by the rule in `runs/lanes.rst`.
-- Self-checking testbench (`tb/`); the sign-off checks lock, design, bench,
-  coverage and mutants pass.
-- Constraints for `func` and `shift`, synthesis, floorplan, scan flop swap,
-  taps, power grid and placement within the timing aim, with spare-gate
-  islands beside the map banks and the registers, and 72 ps of slack kept on
-  the map merge path (60 ps needed).
+- Self-checking testbench (`tb/`); lock, design, bench, coverage and mutants
+  pass in sign-off.
+- Constraints for `func` and `shift`, synthesis, floorplan, scan flops and
+  chains, taps, power grid, placement with spare-gate islands, clock tree,
+  routing, fill and GDS, with timing met at SS and FF in the flow's own
+  reports and 72 ps kept on the map merge path (60 ps needed).
 
 ### Open
 
-- Scan chain stitching, clock tree, routing, GDS, and the full sign-off run in
-  both modes (`signoff/pending` is empty because no full run has been made).
-- Equivalence of the layout netlist with the RTL.
+- The items of `signoff/pending`, from the first whole sign-off run.
+- RTL freeze and its outline, the scan shift simulation through every chain,
+  the four-state reset simulation, and `make signoff` as one command over all
+  of it.
 - The two functional changes after netlist freeze.
+- Four surviving mutants, listed in `tb/README.rst`.
+- The register block is placed in the southeast, not under the AHB pins.
 
 ## Using it
 
 | command | what it does |
 | --- | --- |
-| `make check` | the test command: model tests, function sign-off, flow through placement, early sign-off, floorplan check |
-| `make place` | synthesis, floorplan and placement under `build/sre/` |
+| `make check` | the test command: model tests, function sign-off, flow to GDS, early sign-off, equivalence, floorplan and route checks |
+| `make place`, `make final` | the flow to placement, or to the routed GDS, under `build/sre/` |
 | `make function` | `signoff` checks lock, design, bench, coverage and mutants |
 | `make early` | `signoff run --early` on the placed design |
+| `make equiv` | equivalence of the synthesized netlist, or of `NETLIST=`, with the RTL |
+| `make signoff` | the whole sign-off run on the routed design |
 | `make cases` | writes `tests/cases/*.hex` again from the model |
 
 `build/` may be a link to a cache folder; every result in it is rebuilt from
