@@ -10,7 +10,7 @@ hour. Its checks, as far as they had reported when this record was written:
 
    PASS  lock, design, size, placement, grid, equiv, lvs, bench, electrical,
          parasitics, slack (42 of 42), corners, macros, coverage, rtl, power,
-         exceptions, clocks (16 of 16), constrained, sdc
+         exceptions, clocks (16 of 16), constrained, sdc, routing (6 of 6)
    N/A   frozen, rebuilt, antenna (the kit has no antenna rules)
    FAIL  structure   ahb_hresp constant and 31 unread inputs not listed
    FAIL  crossings   569 crossings with no [[crossing]] entry
@@ -33,8 +33,8 @@ through a mesh that is sparse over the map row. It stands in
 ``signoff/pending``. The likely fix is a denser M8 and M9 mesh or more vias
 from M5 to M8 over the map row.
 
-Not reported when this record was written: drc, routing, gatesim, mutants,
-goals, faults and record, which were still running. R1 was built before the
+Not reported when this record was written: drc, gatesim, mutants, goals,
+faults and record, which were still running after 80 minutes. R1 was built before the
 last edit of ``flow/cts.tcl``; R2, built from the committed scripts, has
 49.4 ps of clock skew by the project's own measure where R1 had 64.8 ps.
 No whole run has been made on R2.
