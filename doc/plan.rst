@@ -241,7 +241,46 @@ Power
 
 Rails on M1 and M2 join a mesh that ends on M8 and M9, with the block's supply
 pins on M9. Each macro gets M5 straps over its M4 supply pins. Signals stay on
-M1 to M7. The static drop may be at most 2.5% per rail (17.5 mV at 0.7 V).
+M1 to M7.
+
+.. list-table:: Supply mesh (each strap pair is one VDD and one VSS strap)
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch of a pair (um)
+     - direction
+   * - M1, M2
+     - 0.018
+     - 0.54 (rails)
+     - horizontal
+   * - M5
+     - 0.12
+     - 2.7
+     - vertical
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal
+   * - M7
+     - 0.544
+     - 21.6
+     - vertical
+   * - M8
+     - 1.6
+     - 10.8
+     - horizontal
+   * - M9
+     - 1.6
+     - 10.8
+     - vertical
+
+Most of the drop lies in the rails and the M2 to M5 via stacks, not in the top
+metal. Rows that end at a memory's halo are fed from one side only, so the M5
+pitch is 2.7 um, which puts a strap within 2.7 um of every row end. M8 and M9
+carry no signals and are twice as dense as M7. Run R1 had M5 at 5.4 um and M8
+and M9 at 21.6 um, and dropped 3.08% on VDD at the map row, where the
+high-activity bank logic sits between the register files (``runs/ir.rst``). The static drop may be at most 2.5% per rail (17.5 mV at 0.7 V).
 Macro power is taken as 3.0 mW per ``fakeram_256x64`` and 1.8 mW per
 ``fakeregfile_128x64`` (62.4 mW for the 24), as specified.
 

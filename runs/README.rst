@@ -103,6 +103,16 @@ none. Routed runs report the flow's own slack on extracted parasitics.
      - 0
      - 31,855
      - ``route.rst``
+   * - R3
+     - routed, GDS
+     - 4
+     - +8.4
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 31,823
+     - ``ir.rst``
 
 The cell area is that of the standard cells and memories that placement
 reports (design area). The choice of LANES is recorded in ``lanes.rst``.
