@@ -87,6 +87,7 @@ report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {fanou
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/final_electrical.rpt
 report_design_area > $reports/final_area.rpt
+report_vt_mix $reports/final_vt.rpt
 report_power -scene slow > $reports/final_power.rpt
 
 # and with the test controls free, for the shift paths

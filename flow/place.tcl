@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/floorplan.odb
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/rc.tcl
+source $::env(FLOW_DIR)/reports.tcl
 set reports $::env(REPORTS_DIR)
 
 # global placement with timing
@@ -36,19 +37,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >
 check_setup -verbose > $reports/place_check_setup.rpt
 source $::env(FLOW_DIR)/merge_slack.tcl
 
-# threshold mix of the standard cells
-set flavours [dict create L 0 R 0 SL 0]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
-    dict incr flavours $flavour
-  }
-}
-set total [tcl::mathop::+ {*}[dict values $flavours]]
-set mix [open $reports/place_vt.rpt w]
-dict for {flavour count} $flavours {
-  puts $mix [format "%-3s %7d %5.1f %%" $flavour $count [expr {100.0 * $count / $total}]]
-}
-close $mix
+report_vt_mix $reports/place_vt.rpt
 
 write_db $::env(RESULTS_DIR)/placed.odb
 write_def $::env(RESULTS_DIR)/placed.def

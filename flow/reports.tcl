@@ -76,3 +76,21 @@ proc report_clock_targets {stage file {insertion_limit 380.0} {skew_limit 60.0}}
   close $out
   puts "$stage clock targets: $summary"
 }
+
+# threshold mix of the logic cells; taps and fill are left out, as sign-off counts cells
+proc report_vt_mix {file} {
+  set flavours [dict create L 0 R 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+      dict incr flavours $flavour
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $flavours]]
+  set mix [open $file w]
+  dict for {flavour count} $flavours {
+    puts $mix [format "%-3s %7d %5.1f %%" $flavour $count [expr {100.0 * $count / $total}]]
+  }
+  close $mix
+}

@@ -1,44 +1,136 @@
 #!/usr/bin/env python3
-"""Fail on a router violation or a negative slack in the final layout's reports."""
+"""Hold the final layout's reports to the router, slack, clock, scan and threshold-mix targets."""
 
 import argparse
 import os
 import re
 import sys
 
+SLVT_SHARE_LIMIT = 25.0
+CHAINS = {"clk_core": 15, "clk_fabric": 1}
+CHAIN_LENGTH_SPREAD = 0.02
+INSERTION_LIMIT = 380.0
+SKEW_LIMIT = 60.0
+
+
+class Report:
+    def __init__(self, folder):
+        self.folder = folder
+        self.failed = 0
+
+    def check(self, name, ok, text):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
+        self.failed += not ok
+
+    def lines(self, name, file):
+        path = os.path.join(self.folder, file)
+        if not os.path.exists(path):
+            self.check(name, False, f"{path} is missing")
+            return None
+        return open(path).read().splitlines()
+
+
+def check_drc(report):
+    lines = report.lines("drc", "final_drc.rpt")
+    if lines is not None:
+        count = sum(1 for line in lines if line.startswith("violation type:"))
+        report.check("drc", count == 0, f"{count} router violations")
+
+
+def check_slack(report):
+    lines = report.lines("slack", "final_slack.rpt")
+    if lines is None:
+        return
+    rows = []
+    for line in lines:
+        words = line.split()
+        if len(words) == 5 and words[1] in ("setup", "hold"):
+            rows.append((words[0], words[1], float(words[2]), float(words[3])))
+    if len(rows) != 4:
+        report.check("slack", False, f"{len(rows)} of the 4 corner and check rows")
+    for corner, check, worst, total in rows:
+        report.check(f"slack/{corner}/{check}", worst >= 0.0 and total >= 0.0, f"WNS {worst} ps, TNS {total} ps")
+
+
+# insertion delay and skew of clk_core over registers and memory clock pins, at each corner
+def check_clock(report):
+    lines = report.lines("clock", "final_clock.rpt")
+    if lines is None:
+        return
+    rows = [line.split() for line in lines if line.startswith("clk_core ")]
+    if len(rows) != 2:
+        report.check("clock", False, f"{len(rows)} of the 2 clk_core corner rows")
+    for words in rows:
+        if len(words) != 8:
+            report.check("clock", False, f"unread line: {' '.join(words)}")
+            continue
+        corner, sinks, latest, skew = words[1], int(words[2]), float(words[4]), float(words[6])
+        report.check(f"clock/{corner}", sinks > 0 and latest <= INSERTION_LIMIT and skew <= SKEW_LIMIT,
+                     f"{sinks} sinks, insertion {latest} ps (at most {INSERTION_LIMIT:.0f}), "
+                     f"skew {skew} ps (at most {SKEW_LIMIT:.0f})")
+
+
+# chain count, clock of each chain and lengths, from the stitch report and the trace of the final netlist
+def check_scan(report):
+    stitch = report.lines("scan", "scan_chains.rpt")
+    trace = report.lines("scan", "final_scan_trace.rpt")
+    if stitch is None or trace is None:
+        return
+    chains = {}
+    for line in stitch:
+        found = re.match(r"chain\s+(\d+)\s+(clk_\w+)\s+(\d+) flops", line)
+        if found:
+            chains[int(found.group(1))] = (found.group(2), int(found.group(3)))
+    for clock, count in CHAINS.items():
+        found = sum(1 for each, _ in chains.values() if each == clock)
+        report.check(f"scan/{clock}", found == count, f"{found} chains, {count} expected")
+    report.check("scan/count", len(chains) == sum(CHAINS.values()), f"{len(chains)} chains")
+    for clock in CHAINS:
+        lengths = [length for each, length in chains.values() if each == clock]
+        if lengths:
+            spread = (max(lengths) - min(lengths)) / max(lengths)
+            report.check(f"scan/{clock}/lengths", spread <= CHAIN_LENGTH_SPREAD,
+                         f"{min(lengths)} to {max(lengths)} flops")
+    traced = {}
+    for line in trace:
+        found = re.match(r"scan_in\[(\d+)\]:\s+(\d+) flops, ends at (.*)$", line)
+        if found:
+            traced[int(found.group(1))] = (int(found.group(2)), found.group(3))
+    for chain, (clock, length) in sorted(chains.items()):
+        flops, end = traced.get(chain, (0, "no trace"))
+        report.check(f"scan/chain{chain}", end == f"scan_out[{chain}]" and flops == length,
+                     f"{flops} flops traced to {end}, {length} stitched on {clock}")
+
+
+def check_vt(report):
+    lines = report.lines("vt", "final_vt.rpt")
+    if lines is None:
+        return
+    counts = {}
+    for line in lines:
+        words = line.split()
+        if len(words) == 4 and words[3] == "%":
+            counts[words[0]] = int(words[1])
+    if set(counts) != {"L", "R", "SL"}:
+        report.check("vt", False, f"flavours {sorted(counts)} in place of L, R and SL")
+        return
+    share = 100.0 * counts["SL"] / sum(counts.values())
+    report.check("vt/slvt", share <= SLVT_SHARE_LIMIT,
+                 f"{counts['SL']} of {sum(counts.values())} cells ({share:.1f}%), at most {SLVT_SHARE_LIMIT:.0f}%")
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports")
     arguments = parser.parse_args()
-    failed = 0
-
-    drc = os.path.join(arguments.reports, "final_drc.rpt")
-    if not os.path.exists(drc):
-        print(f"FAIL drc: {drc} is missing")
-        failed += 1
-    else:
-        count = len(re.findall(r"^violation type:", open(drc).read(), re.M))
-        print(f"{'PASS' if count == 0 else 'FAIL'} drc: {count} router violations")
-        failed += count != 0
-
-    slack = os.path.join(arguments.reports, "final_slack.rpt")
-    rows = []
-    if os.path.exists(slack):
-        for line in open(slack):
-            words = line.split()
-            if len(words) == 5 and words[1] in ("setup", "hold"):
-                rows.append((words[0], words[1], float(words[2]), float(words[3])))
-    if len(rows) != 4:
-        print(f"FAIL slack: {slack} has {len(rows)} of the 4 corner and check rows")
-        failed += 1
-    for corner, check, worst, total in rows:
-        ok = worst >= 0.0 and total >= 0.0
-        print(f"{'PASS' if ok else 'FAIL'} slack/{corner}/{check}: WNS {worst} ps, TNS {total} ps")
-        failed += not ok
-
-    print(f"{failed} route checks failed")
-    return 1 if failed else 0
+    report = Report(arguments.reports)
+    check_drc(report)
+    check_slack(report)
+    check_clock(report)
+    check_scan(report)
+    check_vt(report)
+    print(f"{report.failed} route checks failed")
+    return 1 if report.failed else 0
 
 
 if __name__ == "__main__":
