@@ -6,7 +6,7 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from the synthesized cell area and the memories
+# outline fixed at rtl freeze; the utilization that it gives the present netlist is printed
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -18,20 +18,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# the die is the 1.5:1 rectangle: solve (aspect h - 2 margin)(h - 2 margin) = core area,
-# then round the height up to two rows and the width to the site
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set margin $::env(CORE_MARGIN)
-set die_height [expr {($margin * ($aspect + 1) + sqrt(pow($margin * ($aspect + 1), 2) - $aspect * (4 * $margin * $margin - $core_area))) / $aspect}]
-set die_height [expr {2.16 * ceil($die_height / 2.16)}]
-set die_width [expr {0.432 * round($aspect * $die_height / 0.432)}]
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.1f um2), die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.1f um2, %.1f%% utilization), die %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -6,10 +6,13 @@ MACROS ?= fakeram_256x64 fakeregfile_128x64
 RTL_FILE_LIST ?= rtl/files.f
 SDC_FILE ?= constraints/func.sdc
 
-# floorplan
+# floorplan: the outline fixed at rtl freeze, from 56% utilization of the synthesized cells and memories
+# as a 1.5:1 die, and the core 2.16 um inside it
 CORE_UTILIZATION ?= 56
 CORE_ASPECT ?= 1.5
 CORE_MARGIN ?= 2.16
+export DIE_WIDTH ?= 282.096
+export DIE_HEIGHT ?= 187.92
 MACRO_TABLE_PATTERN ?= *restab*
 MACRO_HISTORY_PATTERN ?= *hist*
 MACRO_MAP_PATTERN ?= *map*

@@ -35,7 +35,7 @@ PLAIN_FLOP_PATTERNS = ["*reset*", "*sync*"]
 def read_settings(path):
     settings = {}
     for line in open(path):
-        match = re.match(r"^\s*([A-Z_]+)\s*\??=\s*(.*?)\s*$", line)
+        match = re.match(r"^\s*(?:export\s+)?([A-Z_]+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
@@ -138,6 +138,9 @@ def main():
     aspect = width / height
     report.check("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
                  f"die {width:.2f} x {height:.2f} um, aspect {aspect:.3f} (target {ASPECT})")
+    frozen = (float(settings["DIE_WIDTH"]), float(settings["DIE_HEIGHT"]))
+    report.check("outline/frozen", abs(width - frozen[0]) < 0.001 and abs(height - frozen[1]) < 0.001,
+                 f"die {width:.3f} x {height:.3f} um, frozen at {frozen[0]:.3f} x {frozen[1]:.3f} um")
 
     macros = []
     cells = []
