@@ -1,4 +1,5 @@
 include flow/Makefile.stages
+include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/sre.toml
 SIGNOFF_JOBS ?= 8

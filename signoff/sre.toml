@@ -144,3 +144,26 @@ build = "python3 tests/faults/damage_final_reports.py vt build/sre/reports"
 command = "python3 scripts/check_route.py build/sre/reports"
 says = "FAIL vt/slvt"
 needs = ["build/sre/reports/final_clock.rpt", "build/sre/reports/final_slack.rpt", "build/sre/reports/final_drc.rpt", "build/sre/reports/scan_chains.rpt", "build/sre/reports/final_scan_trace.rpt", "build/sre/reports/final_vt.rpt"]
+
+# the scan shift simulation is seen to fail on a chain cut in the netlist, once in the trace and once in shifting
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/break_chain.py build/sre/final.v build/sre/final.v"
+command = "make scan-sim"
+says = "FAIL chain 3"
+needs = ["build/sre/final.v"]
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/faults/break_chain.py build/sre/final.v build/sre/final.v --pin SE"
+command = "make scan-sim"
+says = "SCAN SHIFT FAIL"
+needs = ["build/sre/final.v"]
+
+# the four-state reset simulation is seen to fail on an output register that keeps its value through reset
+[[fault]]
+name = "output_register_without_reset"
+build = "python3 tests/faults/unreset_output.py build/sre/final.v build/sre/final.v"
+command = "make reset-sim"
+says = "RESET X FAIL"
+needs = ["build/sre/final.v"]
