@@ -69,9 +69,14 @@ close $trace
 puts "scan trace: $traced of 16 chains reach their own scan output"
 
 # database, DEF and netlist before extraction, which drops the router's patches
+# fill and taps have no liberty view, so they are found by their masters' names
 set physical_cells {}
-foreach master [concat $::env(FILL_CELLS) TAPCELL_ASAP7_75t_L] {
-  lappend physical_cells [get_lib_cells */$master]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    foreach pattern [concat $::env(FILL_CELLS) TAPCELL_ASAP7_75t_L] {
+      if {[string match $pattern [$master getName]]} { lappend physical_cells [$master getName] }
+    }
+  }
 }
 write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
