@@ -30,9 +30,9 @@ floorplan-check: $(BUILD_DIR)/placed.def
 route-check: $(BUILD_DIR)/final.gds
 	python3 scripts/check_route.py $(BUILD_DIR)/reports
 
-# a whole run at this size needs most of the memory with 4 jobs
+# flow to GDS, the whole sign-off run and the own checks; a whole run needs most of the memory, so run it alone
 signoff:
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	bash scripts/signoff.sh
 
 equiv: $(BUILD_DIR)/synth.v
 	$(call run_equiv,$(or $(NETLIST),$(BUILD_DIR)/synth.v))

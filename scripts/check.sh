@@ -31,6 +31,8 @@ step equiv make equiv
 step floorplan make floorplan-check
 step route make final
 step route-check make route-check
+step scan make scan-sim
+step reset make reset-sim
 step equiv-final make equiv NETLIST=build/sre/final.v
 
 echo "failed steps:${failures:- none}"
