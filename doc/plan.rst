@@ -166,8 +166,11 @@ the west through the memories to the MAC pins in the east.
   sit between the table row and the crossbar, and the RSSI average below the
   history row.
 * The east region, the full height, holds the threshold unit, the sorter, the
-  sequencer and the MAC pins. The registers and crossings sit in its northeast
-  corner, under the AHB pins.
+  sequencer and the MAC pins. The registers and the configuration staging sit
+  in its southeast corner, next to the sequencer and the threshold unit that
+  read the 512-bit threshold table. The AHB pins stay on the north edge, about
+  150 um away, which the 2.2 ns left inside the block for an AHB input covers
+  with a few buffers.
 * The intake sits at the west end of the middle band, beside the demodulator
   pins.
 
@@ -225,16 +228,35 @@ and in the snapshot of the finished slot.
 Outline
 -------
 
-The core is sized from 56% utilization of the cell area and the memory area.
-The cells of the synthesized netlist cover 14,781 um2 by their LEF sizes and
-the 24 memories 13,483 um2, so the core needs 50,471 um2. The die is the 1.5:1
-rectangle whose core, 2.16 um inside it, has that area: its height is rounded
-up to two rows (2.16 um) and its width to the site. This gives a die of
-282.10 x 187.92 um and a core of 277.78 x 183.60 um (51,000 um2). The western
+The outline was fixed at RTL freeze from the synthesized netlist of the
+frozen RTL (99,426 cells). Its cells cover 14,781 um2 by their LEF sizes and
+the 24 memories 13,483 um2 (16 x 16.72 x 42.00 um and 8 x 8.36 x 33.60 um), so
+56% utilization asks for a core of 50,472 um2. The die is the 1.5:1 rectangle
+whose core, 2.16 um inside it, has that area. Its height is rounded up to two
+rows (2.16 um) and its width to the site (0.432 um).
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * -
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 282.096
+     - 187.920
+     - 53,011
+   * - core
+     - 277.776
+     - 183.600
+     - 51,000
+
+The core holds the cells and memories at 55.4% of its area. The western
 region holds the memory rows, four mirrored pairs of 2 x 16.72 um with 8 um
-channels and 2 um between pairs, about 172 um. The east region takes the rest,
-about 106 um. The outline is fixed at RTL freeze, and until then follows the
-synthesized area.
+channels and 2 um between pairs, about 172 um. The east region takes the
+rest, about 106 um. The flow takes the die size from ``flow/settings.mk`` and
+no longer follows the synthesized area. A later RTL change needs a reason from
+a report, a review or a failing test.
 
 Power
 -----
