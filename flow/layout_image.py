@@ -14,4 +14,5 @@ view.zoom_fit()
 for layer in view.each_layer():
     if layer.source_layer in (80, 85, 90, 95):
         layer.visible = False
-view.save_image(os.environ["IMAGE_FILE"], 2000, 1333)
+width = int(os.environ.get("IMAGE_WIDTH", "1000"))
+view.save_image(os.environ["IMAGE_FILE"], width, width * 2 // 3)

@@ -1,5 +1,8 @@
-First whole sign-off run S1
-===========================
+Whole sign-off runs
+===================
+
+First run S1
+------------
 
 S1 is ``signoff run signoff/sre.toml -j 4`` on the routed layout R1
 (``route.rst``), with the configuration of commit ``fae0802`` plus the
@@ -38,3 +41,65 @@ faults and record, which were still running after 80 minutes. R1 was built befor
 last edit of ``flow/cts.tcl``; R2, built from the committed scripts, has
 49.4 ps of clock skew by the project's own measure where R1 had 64.8 ps.
 No whole run has been made on R2.
+
+Second run S2
+-------------
+
+S2 is ``signoff run signoff/sre.toml -j 6`` on the routed layout R3
+(``ir.rst``), made from commit ``e59c673`` with the new supply grid, and
+started alone on the machine. Every check reported, in 93 minutes.
+
+.. code-block:: text
+
+   PASS  size, design, structure (7 of 7), placement, bench (16 of 16), coverage,
+         crossings (8 of 8), equiv, lvs, grid, rtl, electrical (13 of 13),
+         parasitics, slack (42 of 42), corners, power, macros, gatesim (24 of 24),
+         exceptions, constrained (19 of 19), clocks (16 of 16), sdc (23 of 23),
+         routing (6 of 6), drc (3 of 3), mutants (2 of 2), goals, faults (7 of 7)
+   N/A   frozen, lock (run from a copy with no lock folder beside it), rebuilt,
+         antenna (the kit has no antenna rules), levels (one level)
+   FAIL  ir       pending/drop/VDD: nothing fails under the pending row sre:ir:drop/VDD: remove the row
+                  pending/drop/VSS: nothing fails under the pending row sre:ir:drop/VSS: remove the row
+   ERROR record   runs/signoff.csv has no row for sre: run once with --record, and commit it
+   SIGNOFF FAIL sre (not signed off): 27 passed; failed: ir, record
+
+Both failures are bookkeeping. The drop itself passes at 2.10% on VDD and
+2.14% on VSS (14.95 mV at worst, at the register files of map banks 3 and
+5), so the pending rows were removed. The record file did not exist yet.
+
+.. list-table:: Figures of S2
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS (func)
+     - +13.9 ps
+   * - hold slack, FF and SS (func)
+     - +4.0 ps and +17.9 ps
+   * - clock latency and skew of clk_core at SS (sign-off's registers)
+     - 253.5 ps mean, 32.9 ps
+   * - port skew
+     - 20.7 ps
+   * - clock-pin slew at TT
+     - 29.0 ps
+   * - power (workload)
+     - 203.9 mW, of which 171.3 mW in the memories
+   * - static drop
+     - 2.10% VDD, 2.14% VSS
+   * - DRC markers beyond the stock classes
+     - 0 (111 of 551 windows drawn)
+   * - mutants caught
+     - 93.3% of 30, 90.0% of 20 in control logic
+   * - coverage
+     - 99.4% lines, 98.7% branches
+
+The project's own clock measure over registers and memory clock pins, on the
+flow's extraction of the same layout, gives an insertion delay of 287.8 ps at
+SS and 197.0 ps at FF, and a skew of 47.9 ps and 45.0 ps
+(``build/sre/reports/final_clock.rpt``). It is larger than sign-off's skew
+because it includes the memories' clock pins, and the latest sink is the
+clock pin of the history memory in the northwest corner.
+
+The power and IR drop figures rest on the specified 3.0 and 1.8 mW
+for the memories and their Liberty, so they are estimates. The four surviving mutants
+are the ones listed in ``tb/README.rst``.

@@ -18,27 +18,45 @@ sequencer in the east.
 ## Status
 
 The design is **not signed off**. The whole flow runs from RTL to a routed
-GDS, and the first whole sign-off run has been made on it; what it found open
-is in `signoff/pending` and `runs/signoff.rst`. The RTL is not frozen yet.
+GDS on the outline frozen at RTL freeze. The last whole sign-off run, S2 on
+layout R3, passed every check that judges the design (27 passed) and failed
+only on bookkeeping: two pending rows for an IR drop that now passes, and a
+missing `runs/signoff.csv`. The rows were removed; the record of a run with
+`--record` is not committed yet (`runs/signoff.rst`).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| selection pass, measured workload | at most 3,072 cycles | 2,896 cycles | bench `test=workload`, LANES 4 |
-| selection pass, 4-subchannel pool | at most 3,072 cycles | 2,120 cycles | bench `test=narrow` |
-| testbench on RTL | 12 runs pass | 12 of 12 pass | `make function` |
-| coverage | 90% lines and branches | 99.4% lines, 98.7% branches | `make function` |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 caught | `make function` |
-| size | about 80,000 cells | 99,426 cells after synthesis | P6 |
-| outline | 1.5:1 from 56% utilization | die 282.10 x 187.92 um (1.501) | P6 |
-| core clock, setup at SS | 813.8 ps | WNS +11.6 ps routed (flow's own extraction) | R2 |
-| hold at SS and FF | 8 ps uncertainty | +12.3 ps and +3.3 ps routed | R2 |
-| clk_core insertion and skew | at most 380 ps and 60 ps | 287.8 ps and 49.4 ps at SS | R2 |
-| SLVT share | at most 25% of cells | 7.2% at placement | P6 |
-| router violations | none | 0 | R2 |
-| equivalence with the RTL | proved | synthesized and placed netlists proved | `make equiv` |
+| selection pass, measured workload | at most 3,072 cycles | 2,896 cycles | S2 bench, LANES 4 |
+| selection pass, 4-subchannel pool | at most 3,072 cycles | 2,120 cycles | S2 bench |
+| coverage | 90% lines and branches | 99.4% lines, 98.7% branches | S2 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | S2 |
+| size | about 80,000 cells | 99,402 cells after synthesis | S2 |
+| outline | 1.5:1 from 56% utilization | die 282.096 x 187.92 um, frozen | R3 |
+| core clock, setup at SS | 813.8 ps | +13.9 ps | S2 |
+| hold at SS and FF | 8 ps uncertainty | +17.9 ps and +4.0 ps | S2 |
+| clk_core insertion, own measure with memories | at most 380 ps | 287.8 ps SS, 197.0 ps FF | R3 |
+| clk_core skew, own measure with memories | at most 60 ps | 47.9 ps SS, 45.0 ps FF | R3 |
+| clk_core latency and skew, sign-off's registers | | 253.5 ps mean, 32.9 ps | S2 |
+| SLVT share | at most 25% of cells | 4.6% | R3 |
+| static IR drop | at most 2.5% per rail | 2.10% VDD, 2.14% VSS (estimate) | S2 |
+| DRC and LVS | no class beyond a stock block's | 0 markers beyond stock, LVS clean | S2 |
+| router violations | none | 0 | S2 |
+| equivalence with the RTL | proved | synthesized, placed and final netlists | S2, `make equiv` |
+| scan chains | 16, shift through every chain | 16 of 16 shift back | R3, `make scan-sim` |
+| outputs after reset from unknown state | none unknown | 22 of 22 checks | R3, `make reset-sim` |
 
-The figures come from commit `fae0802` and the runs named in `runs/`, which
-keeps the table of runs and a record of each.
+The figures come from commit `e59c673` (layout R3, sign-off run S2) and the
+runs named in `runs/`, which keeps the table of runs and a record of each.
+Power and IR drop are estimates, since the memories' power is the specified
+3.0 and 1.8 mW and their Liberty.
+
+### RTL freeze
+
+The RTL is frozen. At freeze the synthesized netlist has 99,426 cells with
+14,781 um2 of cells and 13,483 um2 of memories, and the outline is the 1.5:1
+die that 56% utilization gives: die 282.096 x 187.92 um (53,011 um2), core
+277.776 x 183.60 um (51,000 um2). `doc/plan.rst` derives it. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 ### Closed
 
@@ -46,34 +64,34 @@ keeps the table of runs and a record of each.
   the plan (`doc/plan.rst`) and the review table (`doc/design_review.rst`).
 - Reference model (`model/`) with unit tests, and generated test cases
   (`tests/cases/`).
-- Full RTL at LANES 4, chosen by the rule in `runs/lanes.rst`.
-- Self-checking testbench (`tb/`); lock, design, bench, coverage and mutants
-  pass in sign-off.
+- Full RTL at LANES 4, chosen by the rule in `runs/lanes.rst`, and frozen.
+- Self-checking testbench (`tb/`), gate-level scan shift and four-state
+  reset testbenches (`tb/gate/`).
 - Constraints for `func` and `shift`, synthesis, floorplan, scan flops and
-  chains, taps, power grid, placement with spare-gate islands, clock tree,
-  routing, fill and GDS, with timing met at SS and FF in the flow's own
-  reports and 72 ps kept on the map merge path (60 ps needed).
+  chains, taps, supply grid, placement with spare-gate islands, clock tree,
+  routing, fill and GDS.
+- Every design check of the whole sign-off run S2, IR drop included after
+  the grid change of `runs/ir.rst`.
 
 ### Open
 
-- The items of `signoff/pending`, from the first whole sign-off run.
-- RTL freeze and its outline, the scan shift simulation through every chain,
-  the four-state reset simulation, and `make signoff` as one command over all
-  of it.
+- A whole sign-off run with `--record`, and its `runs/signoff.csv`.
 - The two functional changes after netlist freeze.
 - Four surviving mutants, listed in `tb/README.rst`.
-- The register block is placed in the southeast, not under the AHB pins.
+- About 11,000 hold buffers, mostly on scan shift paths and memory inputs.
 
 ## Using it
 
 | command | what it does |
 | --- | --- |
-| `make check` | the test command: model tests, function sign-off, flow to GDS, early sign-off, equivalence, floorplan and route checks |
+| `make check` | the test command: model tests, function sign-off, flow to GDS, early sign-off, equivalence, floorplan and route checks, scan and reset simulations |
 | `make place`, `make final` | the flow to placement, or to the routed GDS, under `build/sre/` |
 | `make function` | `signoff` checks lock, design, bench, coverage and mutants |
 | `make early` | `signoff run --early` on the placed design |
 | `make equiv` | equivalence of the synthesized netlist, or of `NETLIST=`, with the RTL |
-| `make signoff` | the whole sign-off run on the routed design |
+| `make signoff` | flow to GDS, the whole sign-off run and the own checks (outside CI; run it alone) |
+| `make scan-sim`, `make reset-sim` | gate-level scan shift and four-state reset simulations of the final netlist |
+| `make bench-sim` | the testbench runs of the sign-off configuration in the simulator |
 | `make cases` | writes `tests/cases/*.hex` again from the model |
 
 `build/` may be a link to a cache folder; every result in it is rebuilt from
