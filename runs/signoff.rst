@@ -103,3 +103,23 @@ clock pin of the history memory in the northwest corner.
 The power and IR drop figures rest on the specified 3.0 and 1.8 mW
 for the memories and their Liberty, so they are estimates. The four surviving mutants
 are the ones listed in ``tb/README.rst``.
+
+Third run S3: SIGNOFF PASS
+--------------------------
+
+S3 is ``signoff run signoff/sre.toml -j 6 --record`` on the same layout R3,
+from commit ``25eadd0``, which has an empty pending list. It was the only
+whole run on the machine and took 93 minutes.
+
+.. code-block:: text
+
+   PASS  every check of S2, ir (2 of 2) included
+   N/A   lock (run from a copy with no lock folder beside it), frozen, antenna,
+         rebuilt, levels, record (15 figures were written to runs/signoff.csv)
+   SIGNOFF PASS sre: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+Its figures equal those of S2. ``runs/signoff.csv`` is the file that this
+run wrote with ``--record``; later runs compare their figures with it. The
+drc check drew 111 of the die's 551 windows of 10 um, as the command does
+at this size. The lock was compared in the test command's run of the same
+commit line (``lock`` 2 of 2 in ``make function``).

@@ -17,36 +17,37 @@ sequencer in the east.
 
 ## Status
 
-The design is **not signed off**. The whole flow runs from RTL to a routed
-GDS on the outline frozen at RTL freeze. The last whole sign-off run, S2 on
-layout R3, passed every check that judges the design (27 passed) and failed
-only on bookkeeping: two pending rows for an IR drop that now passes, and a
-missing `runs/signoff.csv`. The rows were removed; the record of a run with
-`--record` is not committed yet (`runs/signoff.rst`).
+The base revision is **signed off**: the whole sign-off run S3 on layout R3
+(commit `25eadd0`) ended with SIGNOFF PASS (28 checks passed; lock, frozen,
+antenna, rebuilt, levels and record not applicable), and the project's own
+checks and simulations pass on the same layout. `runs/signoff.rst` keeps the
+record, and `runs/signoff.csv` the figures that later runs are held to. The
+two functional changes after netlist freeze are not made yet.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| selection pass, measured workload | at most 3,072 cycles | 2,896 cycles | S2 bench, LANES 4 |
-| selection pass, 4-subchannel pool | at most 3,072 cycles | 2,120 cycles | S2 bench |
-| coverage | 90% lines and branches | 99.4% lines, 98.7% branches | S2 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | S2 |
-| size | about 80,000 cells | 99,402 cells after synthesis | S2 |
+| selection pass, measured workload | at most 3,072 cycles | 2,896 cycles | S3 bench, LANES 4 |
+| selection pass, 4-subchannel pool | at most 3,072 cycles | 2,120 cycles | S3 bench |
+| coverage | 90% lines and branches | 99.4% lines, 98.7% branches | S3 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | S3 |
+| size | about 80,000 cells | 99,402 cells after synthesis | S3 |
 | outline | 1.5:1 from 56% utilization | die 282.096 x 187.92 um, frozen | R3 |
-| core clock, setup at SS | 813.8 ps | +13.9 ps | S2 |
-| hold at SS and FF | 8 ps uncertainty | +17.9 ps and +4.0 ps | S2 |
+| core clock, setup at SS | 813.8 ps | +13.9 ps | S3 |
+| hold at SS and FF | 8 ps uncertainty | +17.9 ps and +4.0 ps | S3 |
 | clk_core insertion, own measure with memories | at most 380 ps | 287.8 ps SS, 197.0 ps FF | R3 |
 | clk_core skew, own measure with memories | at most 60 ps | 47.9 ps SS, 45.0 ps FF | R3 |
-| clk_core latency and skew, sign-off's registers | | 253.5 ps mean, 32.9 ps | S2 |
+| clk_core latency and skew, sign-off's registers | | 253.5 ps mean, 32.9 ps | S3 |
 | SLVT share | at most 25% of cells | 4.6% | R3 |
-| static IR drop | at most 2.5% per rail | 2.10% VDD, 2.14% VSS (estimate) | S2 |
-| DRC and LVS | no class beyond a stock block's | 0 markers beyond stock, LVS clean | S2 |
-| router violations | none | 0 | S2 |
-| equivalence with the RTL | proved | synthesized, placed and final netlists | S2, `make equiv` |
+| static IR drop | at most 2.5% per rail | 2.10% VDD, 2.14% VSS (estimate) | S3 |
+| DRC and LVS | no class beyond a stock block's | 0 markers beyond stock, LVS clean | S3 |
+| router violations | none | 0 | S3 |
+| equivalence with the RTL | proved | synthesized, placed and final netlists | S3, `make equiv` |
 | scan chains | 16, shift through every chain | 16 of 16 shift back | R3, `make scan-sim` |
 | outputs after reset from unknown state | none unknown | 22 of 22 checks | R3, `make reset-sim` |
 
-The figures come from commit `e59c673` (layout R3, sign-off run S2) and the
-runs named in `runs/`, which keeps the table of runs and a record of each.
+The figures come from layout R3, built from commit `e59c673` and unchanged
+since, with sign-off runs S2 and S3 (commit `25eadd0`, the same figures), and
+the runs named in `runs/`, which keeps the table of runs and a record of each.
 Power and IR drop are estimates, since the memories' power is the specified
 3.0 and 1.8 mW and their Liberty.
 
@@ -70,12 +71,11 @@ change needs a reason from a report, a review or a failing test.
 - Constraints for `func` and `shift`, synthesis, floorplan, scan flops and
   chains, taps, supply grid, placement with spare-gate islands, clock tree,
   routing, fill and GDS.
-- Every design check of the whole sign-off run S2, IR drop included after
-  the grid change of `runs/ir.rst`.
+- The whole sign-off of the base revision (S3, SIGNOFF PASS), IR drop
+  included after the grid change of `runs/ir.rst`.
 
 ### Open
 
-- A whole sign-off run with `--record`, and its `runs/signoff.csv`.
 - The two functional changes after netlist freeze.
 - Four surviving mutants, listed in `tb/README.rst`.
 - About 11,000 hold buffers, mostly on scan shift paths and memory inputs.
