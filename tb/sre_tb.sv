@@ -1318,34 +1318,11 @@ module sre_tb;
       rsrp_set_done = slot_open_ok;
   endtask
 
-  task automatic bg_record();
+  // drives one record and enters it into the model
+  task automatic model_record(input logic [15:0] slot, input int first, input int count, input int period,
+                              input int priority_value, output bit accepted);
     logic [63:0] record;
-    logic [15:0] slot;
-    int first;
-    int count;
-    int period;
-    int priority_value;
-    bit accepted;
     record_t entry;
-
-    case ($urandom % 8)
-      0: slot = window_base;
-      1: slot = window_base - 16'(random_range(2048, 60000));
-      default: slot = window_base - 16'(random_range(1, 300));
-    endcase
-    first = random_range(0, 26);
-    count = ($urandom % 16 == 0) ? 0 : random_range(1, 6);
-    case ($urandom % 6)
-      0: period = 0;
-      1: period = random_range(1, 4);
-      2: period = random_range(5, 20);
-      3: period = 100;
-      4: period = 1023;
-      default: period = random_range(20, 60);
-    endcase
-    if (!snapshot_ok)
-      period = 0;
-    priority_value = random_range(0, 7);
     record = {$urandom, $urandom};
     record[15:0] = slot;
     record[20:16] = 5'(first);
@@ -1365,6 +1342,35 @@ module sre_tb;
     entry.priority_field = 3'(priority_value);
     entry.rsrp = 7'(period == 0 ? 0 : record_rsrp(first, count));
     table_q.push_back(entry);
+  endtask
+
+  task automatic bg_record();
+    logic [15:0] slot;
+    int first;
+    int count;
+    int period;
+    int priority_value;
+    bit accepted;
+
+    case ($urandom % 8)
+      0: slot = window_base;
+      1: slot = window_base - 16'(random_range(2048, 60000));
+      default: slot = window_base - 16'(random_range(1, 300));
+    endcase
+    first = random_range(0, 26);
+    count = ($urandom % 16 == 0) ? 0 : random_range(1, 6);
+    case ($urandom % 6)
+      0: period = 0;
+      1: period = random_range(1, 4);
+      2: period = random_range(5, 20);
+      3: period = 100;
+      4: period = 1023;
+      default: period = random_range(20, 60);
+    endcase
+    if (!snapshot_ok)
+      period = 0;
+    priority_value = random_range(0, 7);
+    model_record(slot, first, count, period, priority_value, accepted);
   endtask
 
   task automatic bg_traffic();
@@ -1458,6 +1464,16 @@ module sre_tb;
     int window;
     int subch_count;
     int priority_value;
+
+    bg_quiesce();
+    repeat (16) @(core_drive);
+    random_request(start, window, subch_count, priority_value);
+    model_request(label, start, window, subch_count, priority_value, 1'b1);
+  endtask
+
+  // one request checked against the model, with its summary and interrupt
+  task automatic model_request(input string label, input logic [15:0] start, input int window, input int subch_count,
+                               input int priority_value, input bit immediate);
     longint accept_cycle;
     bit completed;
     int block;
@@ -1466,10 +1482,7 @@ module sre_tb;
     logic [31:0] counts;
     longint begin_cycle;
 
-    bg_quiesce();
-    repeat (16) @(core_drive);
-    random_request(start, window, subch_count, priority_value);
-    present_request(start, 9'(window), 5'(subch_count), 3'(priority_value), 10'd0, 1'b1, accept_cycle);
+    present_request(start, 9'(window), 5'(subch_count), 3'(priority_value), 10'd0, immediate, accept_cycle);
     build_all_expected(start, window, subch_count, priority_value, table_q.size());
     bg_hold = 1'b0;
     wait_pass(accept_cycle, completed);
@@ -1853,6 +1866,59 @@ module sre_tb;
              iterations, held_completed, held_aborted, early_requests, table_q.size());
   endtask
 
+  // wide requests, whose last candidate groups of each slot leave lanes idle
+  task automatic run_wide_requests();
+    int subch_count [3] = '{20, 18, 23};
+    int window [3] = '{3, 2, 2};
+    int first [3] = '{20, 9, 22};
+    int count [3] = '{7, 4, 5};
+    int level [3] = '{6, 3, 11};
+    logic [15:0] start;
+    logic [7:0] thr [3];
+    logic [31:0] word;
+    bit accepted;
+
+    // a core reset empties the table, so that the model knows all of it
+    end_estimates();
+    core_reset_pulse(8, 1'b1);
+    while (core_cycle < core_release_cycle + RECOVERY_CYCLES)
+      @(core_drive);
+    bg_strobe();
+    bg_strobe();
+    if (!snapshot_ok)
+      fail("wide requests: no RSRP snapshot after two slots");
+
+    // one reservation in every slot of the window for each request
+    start = 16'($urandom);
+    for (int index = 0; index < 3; index++) begin
+      model_record(start - 16'd1, first[index], count[index], 1, index + 1, accepted);
+      if (!accepted)
+        fail("wide requests: record not accepted");
+      if (int'(table_q[index].rsrp) < 3 * level[index] - 1)
+        fail($sformatf("wide requests: RSRP %0d too low for level %0d", table_q[index].rsrp, level[index]));
+      thr[index] = 8'(int'(table_q[index].rsrp) - 3 * level[index] + 1);
+    end
+
+    // request priority n gives reservation n + 1 its level and the others none
+    for (int row = 0; row < 3; row++)
+      for (int half = 0; half < 2; half++) begin
+        for (int column = 0; column < 4; column++)
+          word[8 * column +: 8] = (4 * half + column == row + 1) ? thr[row] : 8'hFF;
+        ahb_write(12'h040 + 12'(8 * row + 4 * half), word);
+      end
+    ahb_write(ADDR_CONFIG, CONFIG_RESET);
+    ahb_write(ADDR_IRQ_STATUS, 32'h1);
+    ahb_write(ADDR_IRQ_ENABLE, 32'h1);
+    poll_status();
+    model_checkpoint();
+
+    for (int index = 0; index < 3; index++) begin
+      repeat (16) @(core_drive);
+      model_request($sformatf("wide request %0d (subchannels %0d, level %0d)", index, subch_count[index], level[index]),
+                    start, window[index], subch_count[index], index, 1'b0);
+    end
+  endtask
+
   // main
   task automatic initial_reset();
     core_assert_cycle = 0;
@@ -2011,6 +2077,8 @@ module sre_tb;
       run_resets();
     else
       run_case();
+    if (test_name == "empty")
+      run_wide_requests();
 
     // settle and look for stray beats
     repeat (64) @(core_drive);
