@@ -22,14 +22,16 @@ The base revision is **signed off**: the whole sign-off run S3 on layout R3
 antenna, rebuilt, levels and record not applicable), and the project's own
 checks and simulations pass on the same layout. `runs/signoff.rst` keeps the
 record, and `runs/signoff.csv` the figures that later runs are held to. The
-two functional changes after netlist freeze are not made yet.
+two functional changes after netlist freeze are not made yet. The testbench
+gained checks after S3 (commit `12385de`); lock, design, bench, coverage and
+mutants passed again on it, and no whole run was made after that.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | selection pass, measured workload | at most 3,072 cycles | 2,896 cycles | S3 bench, LANES 4 |
 | selection pass, 4-subchannel pool | at most 3,072 cycles | 2,120 cycles | S3 bench |
 | coverage | 90% lines and branches | 99.4% lines, 98.7% branches | S3 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | S3 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | `make function` at `12385de` |
 | size | about 80,000 cells | 99,402 cells after synthesis | S3 |
 | outline | 1.5:1 from 56% utilization | die 282.096 x 187.92 um, frozen | R3 |
 | core clock, setup at SS | 813.8 ps | +13.9 ps | S3 |
@@ -77,7 +79,9 @@ change needs a reason from a report, a review or a failing test.
 ### Open
 
 - The two functional changes after netlist freeze.
-- Four surviving mutants, listed in `tb/README.rst`.
+- One surviving mutant, the crossbar pointer of map bank 1, which changes
+  only the update order that the specification leaves free; two more that
+  the command lists are proved equivalent in `tests/mutants` (`tb/README.rst`).
 - About 11,000 hold buffers, mostly on scan shift paths and memory inputs.
 
 ## Using it
