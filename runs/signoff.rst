@@ -123,3 +123,18 @@ run wrote with ``--record``; later runs compare their figures with it. The
 drc check drew 111 of the die's 551 windows of 10 um, as the command does
 at this size. The lock was compared in the test command's run of the same
 commit line (``lock`` 2 of 2 in ``make function``).
+
+make signoff from a clean checkout: S4
+--------------------------------------
+
+``make signoff`` ran in a fresh clone of commit ``df5e3cc`` with an empty
+build folder. It rebuilt every stage to GDS (7 minutes), with the same
+figures as R3, ran the whole sign-off command (S4, 88 minutes) and then the
+own checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS sre: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   record       17 of 17 items passed
+   steps        flow, signoff, floorplan, route, scan, reset, equiv-final
+   7 passed, 0 failed

@@ -20,7 +20,9 @@ sequencer in the east.
 The base revision is **signed off**: the whole sign-off run S3 on layout R3
 (commit `25eadd0`) ended with SIGNOFF PASS (28 checks passed; lock, frozen,
 antenna, rebuilt, levels and record not applicable), and the project's own
-checks and simulations pass on the same layout. `runs/signoff.rst` keeps the
+checks and simulations pass on the same layout. `make signoff` from a clean
+checkout of commit `df5e3cc` rebuilt that layout and gave SIGNOFF PASS again
+(S4, record included), with all own checks passing. `runs/signoff.rst` keeps the
 record, and `runs/signoff.csv` the figures that later runs are held to. The
 two functional changes after netlist freeze are not made yet. The testbench
 gained checks after S3 (commit `12385de`); lock, design, bench, coverage and
