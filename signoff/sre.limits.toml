@@ -72,3 +72,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_selection_cycles"
 max = 3072
+
+# outline fixed at rtl freeze: die 282.096 x 187.92 um, 1.5:1 from 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 53012
