@@ -4,19 +4,20 @@ read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/rc.tcl
 source $::env(FLOW_DIR)/reports.tcl
 set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 # the flow leaves the test controls free, so that the shift paths get hold repair; sign-off holds them in each mode
 unset_case_analysis [get_ports {scan_en test_mode}]
-
-# scan chains, and buffers for the stitched nets and the scan enable
-source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # every data input drives buffers or inverters alone, which the repairs in placement can undo, so that sign-off
 # finds one at each port that switches; dont_touch keeps them through the repairs below
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} continue
+  if {[$bterm getIoType] ne "INPUT" || [string match scan_in* [$bterm getName]]} continue
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} continue
   if {[$bterm getName] in {clk_core clk_fabric}} continue
   set repeaters [lmap pin [$net getITerms] {
     expr {[regexp {^(BUF|INV)} [[[$pin getInst] getMaster] getName]] ? [[$pin getInst] getName] : [continue]}
@@ -71,7 +72,9 @@ proc leaf_nets {net} {
 }
 
 # each memory gets a buffer of its own beside its clock pin, fed from the input of the nearest leaf driver, so that it
-# is clocked at the leaves' level without loading a leaf: a memory clock pin takes as much as 40 registers
+# does not load a leaf: a memory clock pin takes as much as 40 registers. The feed moves up the tree by
+# MEMORY_CLOCK_LEAD levels, so that the memory is clocked ahead of the registers that launch into it: its inputs
+# need 50 ps of hold, and its read paths, which carry the map merge, gain the same time.
 set memories [dict create]
 foreach entry $memory_clocks {
   lassign $entry pin net
@@ -107,6 +110,11 @@ dict for {memory entries} $memories {
   set memory_net [odb::dbNet_create $block memory_clock$index]
   $memory_net setSigType CLOCK
   set feed [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $::env(MEMORY_CLOCK_LEAD)} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $memory_net
   foreach entry $entries {
@@ -118,6 +126,11 @@ dict for {memory entries} $memories {
 }
 detailed_placement
 
+# scan chains along the built tree, with a buffer at each scan input
+source $::env(FLOW_DIR)/scan_stitch.tcl
+set_dont_touch [get_cells scan_in_buffer*]
+detailed_placement
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -127,7 +140,13 @@ report_clock_targets cts_tree $reports/cts_clock_tree.rpt
 
 # setup and hold at both corners, then legal placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# the map merge keeps the setup slack that the first functional change needs: its registers see the setup
+# uncertainty of the constraints (24.5 ps) plus that slack, during this repair only
+set merge_clocks [get_pins u_map.g_bank*.u_bank.w_data*/CLK]
+set_clock_uncertainty -setup [expr {24.5 + $::env(MERGE_SLACK_LIMIT)}] $merge_clocks
 repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_clock_uncertainty -setup $merge_clocks
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_check_placement.rpt

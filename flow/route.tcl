@@ -56,7 +56,13 @@ report_clock_targets global_route $reports/global_route_clock.rpt
 # repair on the global routes, then the routes of the changed nets again
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+
+# the map merge keeps the setup slack that the first functional change needs: its registers see the setup
+# uncertainty of the constraints (24.5 ps) plus that slack, during this repair only
+set merge_clocks [get_pins u_map.g_bank*.u_bank.w_data*/CLK]
+set_clock_uncertainty -setup [expr {24.5 + $::env(MERGE_SLACK_LIMIT)}] $merge_clocks
 repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_clock_uncertainty -setup $merge_clocks
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose -report_file_name $reports/route_check_placement.rpt

@@ -4,7 +4,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # clock port behind a net, through buffers, inverters and clock gates
 proc clock_source {net} {
-  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] { return [$bterm getName] }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
@@ -17,58 +17,87 @@ proc clock_source {net} {
   return ""
 }
 
-# scan flops by clock, with their centres
-set flops [dict create clk_core {} clk_fabric {}]
+# scan flops by clock, grouped by the clock net on their clock pin
+set leaves [dict create clk_core [dict create] clk_fabric [dict create]]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set clock [clock_source [[$inst findITerm CLK] getNet]]
-  if {![dict exists $flops $clock]} {
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock [clock_source $clock_net]
+  if {![dict exists $leaves $clock]} {
     error "scan flop [$inst getName] is clocked from '$clock', neither clk_core nor clk_fabric"
   }
   set box [$inst getBBox]
-  dict lappend flops $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set clock_leaves [dict get $leaves $clock]
+  dict lappend clock_leaves [$clock_net getName] $entry
+  dict set leaves $clock $clock_leaves
 }
 
-# a group of flops in an even number of columns, up the first and down the next, so that both ends lie at the south
-# the column count balances the climb of each column against the sideways steps between neighbours
-proc serpentine {group} {
-  set xs [lmap entry $group { lindex $entry 1 }]
-  set ys [lmap entry $group { lindex $entry 2 }]
+# one entry a leaf: its flops and their centre
+proc leaf_groups {clock_leaves} {
+  set groups {}
+  dict for {net members} $clock_leaves {
+    set xs [lmap entry $members { lindex $entry 1 }]
+    set ys [lmap entry $members { lindex $entry 2 }]
+    set count [llength $members]
+    lappend groups [list $members [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count}] $count]
+  }
+  return $groups
+}
+
+# leaves in an even number of columns, up the first and down the next, so that both ends lie at the south; the flops
+# of a leaf follow each other, so that a shift link joins two leaves only where the chain steps to the next leaf,
+# since a link between leaves sees their skew and needs hold buffers where the next one is clocked late
+proc serpentine {groups} {
+  set xs [lmap entry $groups { lindex $entry 1 }]
+  set ys [lmap entry $groups { lindex $entry 2 }]
   set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
   set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  set columns [expr {max(2, 2 * round(sqrt([llength $group] * double($width) / (3.0 * $height)) / 2))}]
-  set sorted [lsort -integer -index 1 $group]
+  set columns [expr {max(2, 2 * round(sqrt([llength $groups] * double($width) / (3.0 * $height)) / 2))}]
+  set sorted [lsort -integer -index 1 $groups]
   set size [llength $sorted]
   set order {}
   for {set column 0} {$column < $columns} {incr column} {
     set part [lrange $sorted [expr {$column * $size / $columns}] [expr {($column + 1) * $size / $columns - 1}]]
-    if {$column % 2 == 0} {
-      lappend order {*}[lsort -integer -increasing -index 2 $part]
-    } else {
-      lappend order {*}[lsort -integer -decreasing -index 2 $part]
+    set direction [expr {$column % 2 == 0 ? "-increasing" : "-decreasing"}]
+    foreach group [lsort -integer $direction -index 2 $part] {
+      lappend order {*}[lmap entry [lsort -integer $direction -index 2 [lindex $group 0]] { lindex $entry 0 }]
     }
   }
-  return [lmap entry $order { lindex $entry 0 }]
+  return $order
 }
 
-# clk_core in vertical stripes of equal counts, west to east; the ports' chains are handed out in the same order
+# clk_core leaves in vertical stripes of about equal flop counts, west to east, then cut into chains of equal
+# length; the ports' chains are handed out in the same order
 set core_chains 15
-set core_flops [lsort -integer -index 1 [dict get $flops clk_core]]
-set core_count [llength $core_flops]
+set core_groups [lsort -integer -index 1 [leaf_groups [dict get $leaves clk_core]]]
+set core_count [tcl::mathop::+ {*}[lmap group $core_groups { lindex $group 3 }]]
+set stripes [lrepeat $core_chains {}]
+set counted 0
+foreach group $core_groups {
+  set stripe [expr {min($core_chains - 1, ($counted + [lindex $group 3] / 2) * $core_chains / $core_count)}]
+  lset stripes $stripe [list {*}[lindex $stripes $stripe] $group]
+  incr counted [lindex $group 3]
+}
+set core_order {}
+foreach stripe $stripes {
+  if {[llength $stripe] > 0} {
+    lappend core_order {*}[serpentine $stripe]
+  }
+}
 set port_order {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set box [[$block findBTerm scan_in\[$chain\]] getBBox]
   lappend port_order [list $chain [$box xMin]]
 }
 set chains [dict create]
-set stripe 0
+set part 0
 foreach entry [lsort -integer -index 1 $port_order] {
-  set chain [lindex $entry 0]
-  set group [lrange $core_flops [expr {$stripe * $core_count / $core_chains}] [expr {($stripe + 1) * $core_count / $core_chains - 1}]]
-  dict set chains $chain [list clk_core [serpentine $group]]
-  incr stripe
+  set members [lrange $core_order [expr {$part * $core_count / $core_chains}] [expr {($part + 1) * $core_count / $core_chains - 1}]]
+  dict set chains [lindex $entry 0] [list clk_core $members]
+  incr part
 }
-dict set chains 15 [list clk_fabric [serpentine [dict get $flops clk_fabric]]]
+dict set chains 15 [list clk_fabric [serpentine [leaf_groups [dict get $leaves clk_fabric]]]]
 
 # the scan input gets a buffer beside its pin, as every other input has one
 proc input_buffer {chain} {
@@ -121,7 +150,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set position 0
   set length 0.0
   set last_box ""
+  set last_leaf ""
+  set leaf_steps 0
   foreach inst $members {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$last_leaf ne "" && $leaf ne $last_leaf} {
+      incr leaf_steps
+    }
+    set last_leaf $leaf
     set scan_in [$inst findITerm SI]
     $scan_in disconnect
     $scan_in connect $previous
@@ -144,8 +180,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
   $output_pin connect $previous
   remove_idle_tie $tie_net
 
-  set line [format "chain %2d  %-10s %5d flops  %8.1f um between flops  first %s  last %s" \
-    $chain $clock [llength $members] $length [[lindex $members 0] getName] [[lindex $members end] getName]]
+  set line [format "chain %2d  %-10s %5d flops  %8.1f um between flops  %4d links between leaves  first %s  last %s" \
+    $chain $clock [llength $members] $length $leaf_steps [[lindex $members 0] getName] [[lindex $members end] getName]]
   lappend summary $line
   puts "scan $line"
 }

@@ -38,6 +38,8 @@ export MERGE_SLACK_LIMIT ?= 60.0
 export CTS_BUFFER ?= BUFx12f_ASAP7_75t_SL
 export CTS_MAX_SKEW ?= 40
 export HOLD_MARGIN ?= 5
+# tree levels by which each memory's clock feed moves up from the leaves' level
+export MEMORY_CLOCK_LEAD ?= 2
 
 # routing: the router's iteration limit
 export ROUTE_ITERATIONS ?= 64

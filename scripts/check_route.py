@@ -11,6 +11,7 @@ CHAINS = {"clk_core": 15, "clk_fabric": 1}
 CHAIN_LENGTH_SPREAD = 0.02
 INSERTION_LIMIT = 380.0
 SKEW_LIMIT = 60.0
+MEMORIES = 24
 
 
 class Report:
@@ -52,22 +53,40 @@ def check_slack(report):
         report.check(f"slack/{corner}/{check}", worst >= 0.0 and total >= 0.0, f"WNS {worst} ps, TNS {total} ps")
 
 
-# insertion delay and skew of clk_core over registers and memory clock pins, at each corner
+# insertion delay and skew of clk_core over the registers at each corner, and the memory clock pins, which lie
+# ahead of the registers on purpose: no later than the latest register, at most the skew limit before the earliest
 def check_clock(report):
     lines = report.lines("clock", "final_clock.rpt")
     if lines is None:
         return
-    rows = [line.split() for line in lines if line.startswith("clk_core ")]
-    if len(rows) != 2:
-        report.check("clock", False, f"{len(rows)} of the 2 clk_core corner rows")
-    for words in rows:
+    header = [index for index, line in enumerate(lines) if line.startswith("memory clock pins")]
+    if len(header) != 1:
+        report.check("clock", False, "no memory clock section")
+        return
+    registers = [line.split() for line in lines[:header[0]] if line.startswith("clk_core ")]
+    memories = [line.split() for line in lines[header[0]:] if line.startswith("clk_core ")]
+    if len(registers) != 2 or len(memories) != 2:
+        report.check("clock", False, f"{len(registers)} register and {len(memories)} memory rows of clk_core, 2 each expected")
+        return
+    bounds = {}
+    for words in registers:
         if len(words) != 8:
             report.check("clock", False, f"unread line: {' '.join(words)}")
             continue
-        corner, sinks, latest, skew = words[1], int(words[2]), float(words[4]), float(words[6])
+        corner, sinks, earliest, latest, skew = words[1], int(words[2]), float(words[3]), float(words[4]), float(words[6])
+        bounds[corner] = (earliest, latest)
         report.check(f"clock/{corner}", sinks > 0 and latest <= INSERTION_LIMIT and skew <= SKEW_LIMIT,
-                     f"{sinks} sinks, insertion {latest} ps (at most {INSERTION_LIMIT:.0f}), "
+                     f"{sinks} registers, insertion {latest} ps (at most {INSERTION_LIMIT:.0f}), "
                      f"skew {skew} ps (at most {SKEW_LIMIT:.0f})")
+    for words in memories:
+        if len(words) != 8 or words[1] not in bounds:
+            report.check("clock", False, f"unread line: {' '.join(words)}")
+            continue
+        corner, sinks, earliest, latest = words[1], int(words[2]), float(words[3]), float(words[4])
+        first, last = bounds[corner]
+        report.check(f"clock/{corner}/memories", sinks == MEMORIES and latest <= last and earliest >= first - SKEW_LIMIT,
+                     f"{sinks} memory clock pins of {MEMORIES} at {earliest} to {latest} ps, "
+                     f"registers at {first} to {last} ps")
 
 
 # chain count, clock of each chain and lengths, from the stitch report and the trace of the final netlist

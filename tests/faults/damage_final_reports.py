@@ -12,6 +12,8 @@ if kind == "clock":
     lines = open(path).read().splitlines()
     for index, line in enumerate(lines):
         words = line.split()
+        if line.startswith("memory clock pins"):
+            break
         if line.startswith("clk_core ") and words[1] == "slow":
             latest = float(words[3]) + 75.0
             words[4], words[6], words[7] = f"{latest:.1f}", "75.0", "PASS"
