@@ -85,6 +85,8 @@ write_verilog -remove_cells $physical_cells $::env(RESULTS_DIR)/final.v
 # timing of the routed wires in the functional mode
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_corner_slack final $reports/final_slack.rpt
+set merge_report $reports/final_merge_slack.rpt
+source $::env(FLOW_DIR)/merge_slack.tcl
 report_clock_targets final $reports/final_clock.rpt
 report_clock_latency -digits 1 > $reports/final_latency.rpt
 report_clock_skew -digits 1 >> $reports/final_latency.rpt

@@ -24,7 +24,11 @@ proc point_text {worst index} {
 }
 
 # paths into the write-data registers of each bank, from anywhere, from the read data and from the forward registers
-set report [open $::env(REPORTS_DIR)/merge_slack.rpt w]
+# a later stage sets merge_report first, so that placement's report is kept
+if {![info exists merge_report]} {
+  set merge_report $::env(REPORTS_DIR)/merge_slack.rpt
+}
+set report [open $merge_report w]
 puts $report "setup slack in ps of the paths into the write-data registers of each map bank, by start point"
 puts $report ""
 puts $report [format "%-5s %9s %9s %9s  %s" bank worst read forward "worst start point"]
@@ -58,5 +62,5 @@ puts $summary
 
 # the worst path in full when the margin is not kept
 if {$verdict eq "FAIL" && $merge_worst ne ""} {
-  report_checks -path_delay max -to [lindex $merge_worst 2] -fields {fanout cap slew} -digits 1 >> $::env(REPORTS_DIR)/merge_slack.rpt
+  report_checks -path_delay max -to [lindex $merge_worst 2] -fields {fanout cap slew} -digits 1 >> $merge_report
 }
