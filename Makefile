@@ -1,5 +1,6 @@
 include flow/Makefile.stages
 include tools/sim.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG = signoff/sre.toml
 SIGNOFF_JOBS ?= 8

@@ -437,7 +437,9 @@ Meeting points
    * - updates of equal level to one map entry
      - the first to arrive stays; arrival order is free
    * - several lanes for one map bank in one cycle
-     - one is taken, by round-robin; the others wait; the outcome is free only in the tied priority above
+     - one is taken, by round-robin, and the others wait. The bank takes one update in every cycle, so a lane that
+       requests it is taken within as many cycles as there are lanes. The outcome is free only in the tied priority
+       above.
    * - equal highest levels across a candidate's subchannels
      - the lowest subchannel's priority
    * - equal sort keys
@@ -481,3 +483,120 @@ A fabric reset sets every register to its reset value and lowers ``irq``.
 keeps running with its configuration. A pass that ends during the fabric reset
 or in its synchronizer delay reports its summary when the fabric side comes out
 of reset, or not at all when its report was already taken; no event is made up.
+
+Revisions
+---------
+
+Each revision below changes the base revision described above, after netlist
+freeze. Neither revision contains the other.
+
+Revision eco1: higher priority on an equal level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision eco1 changes how an update is merged into a margin map entry. All
+that is not named here is as in the base revision.
+
+At each occurrence of a projected reservation, each of the record's
+subchannels below N gets the entry (level, q) merged into the map entry of its
+slot offset and subchannel as follows:
+
+* a higher level than the stored one replaces the stored entry, level and
+  priority, whatever the two priorities are;
+* an equal level leaves the level as it is, and the stored priority becomes
+  the higher of the two priorities, that is the lower of the two codes
+  (priority 0 is the highest). On equal priorities the entry does not change;
+* a lower level leaves the stored entry as it is, whatever the two priorities
+  are.
+
+A pass's map entry therefore depends only on the set of updates that reach it
+in that pass, never on their order. Its level is the highest level among them
+and its priority the lowest code among the updates of that level, or the
+entry is zero when no update reaches it. This holds wherever two updates meet
+at one entry: one after the other, an update that arrives while the previous
+one to the same entry is still being written, and updates from several lanes
+that reach one map bank in the same cycle, whichever of them the crossbar
+takes first. A test expects exactly this priority in ``mac_res_priority``.
+
+The rule across a candidate's subchannels does not change: when several
+subchannels hold the candidate's highest level, the lowest of these
+subchannels gives the priority.
+
+.. list-table:: Meeting points of revision eco1
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests that meet
+     - outcome
+   * - two updates to one map entry in flight
+     - both merge; the later sees the earlier's result; the highest level
+       stays, with the highest priority among the updates of that level
+   * - updates of equal level to one map entry
+     - the higher priority (the lower code) stays; the order of arrival does
+       not matter
+   * - several lanes for one map bank in one cycle
+     - one is taken, by round-robin; the others wait; the outcome does not
+       depend on the order
+
+Revision eco2: short-pass interrupt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision eco2 reports a short pass as an interrupt event of its own. A pass is
+short when its final threshold k is the top level T and fewer than 20% of its
+candidates have a level of k or less, which is the flag that ``STATUS[8]`` and
+``mac_res_short`` show for the pass. All that is not named here is as in the
+base revision.
+
+.. list-table:: Registers of revision eco2
+   :header-rows: 1
+   :widths: 10 12 8 70
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x010
+     - ``IRQ_STATUS``
+     - RW1C
+     - [0] pass done; [1] short pass
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - [0] pass done enable; [1] short pass enable
+
+Both registers reset to 0. Their bits 31:2 read as zero and ignore writes.
+
+``IRQ_STATUS[1]`` is set when the status registers take the summary of a short
+pass. It changes at the same rising edge of ``clk_fabric`` as ``STATUS``,
+``COUNTS`` and ``IRQ_STATUS[0]``, so no read finds the summary in ``STATUS``
+while bit 1 is still clear, or bit 1 set by the pass while ``STATUS`` still
+holds the summary before it. The summary of a pass that is not short sets bit
+0 and leaves bit 1 as it was. Bit 1 stays set through any number of later
+passes until it is cleared.
+
+A write of 1 to a bit of ``IRQ_STATUS`` clears that bit alone, and a write of
+0 leaves it. A summary can be taken in the cycle in which such a write ends its
+data phase. The bits that the summary sets are then set, and a bit that it
+does not set is cleared by the write.
+
+``irq`` is high while ``IRQ_STATUS[0]`` and ``IRQ_ENABLE[0]`` are both high or
+``IRQ_STATUS[1]`` and ``IRQ_ENABLE[1]`` are both high. It follows both
+registers in the same cycle.
+
+A fabric reset clears both bits and both enables. A core reset alone neither
+sets nor clears a bit. A pass that a core reset ends reports nothing, so it
+sets neither bit. A short pass that ends during a fabric reset or in its
+synchronizer delay sets both bits when its summary is reported after the reset,
+or neither bit when its report was already taken.
+
+.. list-table:: Meeting points of revision eco2
+   :header-rows: 1
+   :widths: 50 50
+
+   * - requests that meet
+     - outcome
+   * - summary of a short pass and a write of 1 to ``IRQ_STATUS[1]`` in one cycle
+     - bit 1 is set
+   * - summary of a pass that is not short and a write of 1 to ``IRQ_STATUS[1]`` in one cycle
+     - bit 1 is cleared
+   * - any summary and a write of 1 to ``IRQ_STATUS[0]`` in one cycle
+     - bit 0 is set, as in the base revision

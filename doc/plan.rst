@@ -143,7 +143,18 @@ most 60 ps. The farthest sinks, the sorter in the east region, lie about 250 um
 from the entry. A trunk on M6 and M7 runs north along the west channel and
 east along the middle band, and the leaf trees hang from it. The macros' clock
 pins are joined to the register tree after it is built, so that the tree
-builder does not put them on a separate early tree. Shallow-light Steiner
+builder does not put them on a separate early tree.
+
+Each memory is clocked ahead of the registers around it. Its clock pins get a
+buffer of their own beside the macro, fed from the tree two levels above the
+leaf buffer nearest to it (``MEMORY_CLOCK_LEAD``), which puts the memory about
+one buffer stage ahead of the leaves. The memories' inputs need 50 ps of hold
+at every corner, which a memory clocked at the leaves' level met only through
+about 3,000 hold buffers. The read paths, which carry the map merge, gain the
+same time, and the paths into the memories, which start at flops, had at least
+128 ps of setup slack to give. The skew limit of 60 ps is held over the
+registers. The memories are held to arrive no later than the latest register
+and at most 60 ps before the earliest. Shallow-light Steiner
 topologies (SALT: Provably Good Routing Topology by a Novel Steiner
 Shallow-Light Tree Algorithm, section 3) bound the source-to-sink length of
 the trunk and of the row broadcast while keeping their wire length close to
@@ -310,10 +321,15 @@ Test
 ----
 
 Every functional flop except the reset synchronizers is a scan flop. The flops
-are swapped for the kit's scan flop after the floorplan and stitched by
-location after the first global placement into 16 chains: 15 on ``clk_core``
-and one on ``clk_fabric``, none mixing clocks and none ending on a
-synchronizer's first stage. Clock gates use the kit's ICG cell, whose test
+are swapped for the kit's scan flop after the floorplan. The chains are
+stitched once the clock tree is built, along its leaves, into 16 chains: 15 on
+``clk_core`` and one on ``clk_fabric``, none mixing clocks. The first stages of
+the synchronizers are not scan flops, so no chain ends on one. The flops of one
+leaf buffer or clock gate follow each other in a chain, and the leaves follow
+each other in vertical stripes, up one column and down the next. A shift link
+between two leaves sees their skew, and the link needs hold buffers where the
+next leaf is clocked late; a link inside a leaf needs none. The chains are
+then cut to equal lengths. Clock gates use the kit's ICG cell, whose test
 enable is held by ``scan_en`` or ``test_mode``.
 
 Readiness for functional changes
@@ -328,3 +344,217 @@ inverters, at least 48 gates) is placed beside each map bank and beside the
 register block after global placement, inputs tied. The second change adds a
 sticky status bit and its interrupt enable in the fabric domain; the status
 register already holds the threshold level, the counts and the short flag.
+
+Functional changes after netlist freeze
+---------------------------------------
+
+Each change is a scripted stage on the routed database of the frozen base,
+and each starts from that database on its own. Its RTL and testbench change is
+a patch in ``eco/``, which make applies to a copy of the sources under
+``build/sre_NAME/src``, and ``interface.rst`` gives its rule under Revisions.
+The base sources and scripts stay as they are, so make still rebuilds the base.
+
+A stage finds the logic that changes by query in the routed netlist, from the
+registers, which keep their RTL names, and the terms that feed them. It wires
+the new function from the spare gates of the nearest island where their kinds
+serve, and from new cells beside the registers otherwise. New flops are new
+scan flops on the clock leaf of their neighbours, stitched into that
+neighbour's chain. No clock buffer is added or moved. The stage then repairs
+timing and electrical limits on the changed nets only, places the new and
+resized cells with every other cell locked, removes the wires of each net
+whose pins changed, routes incrementally, and writes the database, DEF,
+netlist and GDS into ``build/sre_NAME``. The changed netlist is proved equal
+to the patched RTL, and the revision has its own sign-off configuration with
+the specification's limits, a frozen table that keeps the clock tree, ports,
+pins, pin order and outline of the base, and a goal of at most 300 cells added
+or moved.
+
+Revision eco1: higher priority on an equal level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is the function ``merge_entry`` of ``rtl/sre_map_bank.sv``, which
+stands once for each byte of the written half word, so four merges in each of
+the eight map banks, 32 copies in all. Each merge takes the stored entry from
+a one-hot select of the write in flight (``w_data``), the last write
+(``last_data``) and the register file's read, so the one change covers both
+forwards and the read. No register is added or removed, and the address
+compares, the crossbar and the evaluation stay as they are. Only the select of
+the three priority bits changes, from ``touched and greater`` to
+``touched and (greater or (equal and higher))``, where ``higher`` is true when
+the update's priority code is below the stored one. The level bits already
+take the update under ``touched and (greater or equal)``, so the new priority
+select is the old one or'd with ``level select and higher``.
+
+In the routed netlist of layout R3 (``build/sre/final.v``) each of the 32
+merges ends in five AO32 gates for the level bits, which share a level-select
+net in 24 of the merges, and in three OA332 gates, each followed by an
+inverter into its ``w_data`` register, for the priority bits. The three OA332
+share one priority-select net of fanout 6, driven by an inverter in 28 merges,
+by a NOR2 in 3 and by an AO21 in 1. The level compare is spread over complex
+gates (AO221, OA332, OA331) and stays as it is. Two terms are missing. The
+stored priority bits exist as no net, because synthesis folded one of the
+four read terms (one half of the register file's output with its select) into
+the final OA332, and there is no priority compare. The update's priority comes
+from ``m_entry[2:0]``, whose registers give the inverted bits that the
+compare below takes.
+
+Each merge gets:
+
+* the stored priority bit ``s`` of each of the three bits, an OAI21 of nets
+  that the final OA332 already takes: the inverted select and the inverted
+  read bit of the folded term, and the gate that holds the other three terms;
+* the compare of the update's code ``u`` with ``s``, from the lowest bit up:
+  ``AND2(not u0, s0)``, then ``MAJ(not u1, s1, ...)`` and
+  ``MAJ(not u2, s2, ...)``, which gives ``higher``;
+* ``NAND2(level select, higher)`` as one more term of the priority select's
+  driver: an inverter becomes a NAND2 of its input and that term, a NOR2 an
+  OAI21 and the AO21 an AO221.
+
+.. list-table:: Cells to add for revision eco1 (estimate)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - function
+     - kind
+     - per merge
+     - 32 merges
+   * - stored priority bits
+     - OAI21
+     - 3
+     - 96
+   * - priority compare
+     - AND2, MAJ
+     - 1, 2
+     - 32, 64
+   * - priority select
+     - NAND2, and a driver with one more input
+     - 2
+     - 64
+   * - total
+     -
+     - 8
+     - 256
+
+Of the 256 cells, 32 take the place of the select's driver, which is removed.
+The function moves no cell and adds no flop, so 44 of the 300 cells remain for
+timing repair. The spare islands ``spare_map0`` to ``spare_map7`` hold 10
+NAND2, NOR2, XNOR2, AOI21 and INV each, and none of OAI21, AND2 or MAJ. In
+their kinds the compare of one merge takes 8 gates (3 NAND2, 2 NOR2, 2 AOI21
+and an INV), so one island serves the compares of at most three merges. In R3
+the merge logic of banks 3, 5 and 7 lies about 15 um from its own island, that
+of banks 0 and 1 15 to 18 um from ``spare_map4`` or ``spare_map3``, and that of
+banks 2, 4 and 6 35 to 40 um from the nearest island. Islands 3, 4, 5 and 7
+can therefore take the compares of up to 12 merges, which saves 36 new cells.
+The select gates stay new cells beside the select's driver, since they lie on
+the late part of the path.
+
+The compare starts from the same stored terms as the level compare. From new
+cells it is four gates deep (OAI21, AND2 and two MAJ) beside a level compare
+of about six, so only the select gains delay, a NAND2 after the level select
+with a NAND2 in place of an inverter, about one gate delay on the worst merge
+path of each bank. From spare gates the compare is five deep and 15 um or more
+away, so an island takes it only where the path keeps its slack. The design
+review kept 60 ps for it (R4). The routed base has 42.3 to 62.7 ps on this
+path in sign-off run S3, by bank (``runs/paths.rst``), so that only bank 6
+keeps 60 ps before the change. The stage has to win back the select's delay on
+the merge path, for example by sizing the gates of the level compare, within
+the cell limit, and reports the merge path's slack in every bank.
+
+Revision eco2: short-pass interrupt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change stays inside the register block ``u_regs`` on ``clk_fabric``, one
+copy. It adds two flops, ``u_regs.short_status`` (``IRQ_STATUS[1]``) and
+``u_regs.short_enable`` (``IRQ_ENABLE[1]``), both cleared by the synchronized
+fabric reset as a synchronous input, like ``irq_status`` and ``irq_enable``
+beside them. The short flag ``u_cfg.stat_short`` is sampled only in the cycle
+of the capture (the rising edge of the synchronized done), the same qualified
+crossing that ``last_short`` uses, so the change adds no crossing.
+
+The routed netlist of the frozen base (``build/sre/final.v``) already has every
+input term.
+
+.. list-table:: Terms of the base netlist that the change uses
+   :header-rows: 1
+   :widths: 45 55
+
+   * - term
+     - in the base netlist
+   * - capture or fabric reset
+     - second input of the OA21 before ``irq_status``
+   * - ``stat_short`` and not reset
+     - the NOR2 that feeds ``last_short``
+   * - write strobe and address decode of ``IRQ_STATUS``
+     - the AOI21 and AND3 in the clear term of ``irq_status``
+   * - write strobe of ``IRQ_ENABLE`` and its inverse
+     - the AND2 and INV before ``irq_enable``
+   * - ``ahb_hwdata[1]`` inverted
+     - the input inverter of that port
+   * - no read in the data phase
+     - the OR2 of ``dp_write`` and not ``dp_valid``, which clears the last
+       AOI21 of ``ahb_hrdata[1]``
+   * - reset and its inverse
+     - the buffers of ``u_fabric_reset.rst_n``
+
+The new logic works from the flops' QN outputs, since the scan flop has no Q:
+
+* ``short_status`` takes ``(capture and stat_short) or (short_status and not
+  (write of IRQ_STATUS and hwdata[1]))``, gated by the reset;
+* ``short_enable`` takes ``hwdata[1]`` on a write of ``IRQ_ENABLE`` and keeps
+  its value otherwise, gated by the reset;
+* ``irq`` gains ``short_status and short_enable and not reset`` as an OR term
+  before its output buffer;
+* ``ahb_hrdata[1]`` gains the two bits under the address decodes of
+  ``IRQ_STATUS`` and ``IRQ_ENABLE`` that already select bit 0, and under the
+  read qualifier, as an OR term before its output buffer.
+
+.. list-table:: Cells to add (estimate)
+   :header-rows: 1
+   :widths: 36 10 10 10 10 12
+
+   * - function
+     - NAND2
+     - NOR2
+     - AOI21
+     - INV
+     - scan flop
+   * - ``short_status`` next state
+     - 4
+     - 2
+     -
+     -
+     - 1
+   * - ``short_enable`` next state
+     -
+     - 4
+     -
+     -
+     - 1
+   * - ``irq``
+     -
+     - 1
+     - 1
+     - 1
+     -
+   * - ``ahb_hrdata[1]``
+     - 5
+     -
+     -
+     - 4
+     -
+   * - total
+     - 9
+     - 7
+     - 1
+     - 5
+     - 2
+
+That is 22 gates and 2 flops, with no cell moved, far inside the 300 cells
+allowed, plus whatever buffers timing repair adds on the 4 ns fabric paths.
+The island ``spare_regs`` beside the register block holds 10 gates of each
+kind (NAND2, NOR2, XNOR2, AOI21, INV), so it can serve every gate, leaving one
+NAND2. The islands hold no flops, so the two scan flops are new cells of the
+kind of their neighbours (``SDFHx1_ASAP7_75t_L``), placed beside ``irq_status``
+on its clock leaf (``clknet_leaf_5_clk_fabric``) and its scan enable net. They
+join the ``clk_fabric`` scan chain 15, whose length goes from 577 to 579
+flops. The clock tree and the other chains do not change.

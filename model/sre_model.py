@@ -20,6 +20,10 @@ ADDRESS_IRQ_ENABLE = 0x014
 ADDRESS_THR = 0x040
 THR_WORDS = 16
 
+# IRQ_STATUS and IRQ_ENABLE: bit 0 pass done; revision eco2 adds bit 1, short pass
+IRQ_DONE = 1
+IRQ_SHORT = 2
+
 ID_VALUE = 0x53524501
 CONFIG_MASK = 0x1F1F
 CONFIG_RESET = (27 << 8) | 31
@@ -148,7 +152,15 @@ def rssi_averages(history_written, history_codes, now, slot, period):
     return [sum(codes[s] for codes in used) // len(used) for s in range(SUBCHANNELS)]
 
 
-def project(table, config, start, length, priority):
+def merge_tie(mask, bit, revision):
+    # The base keeps whichever tied priority arrives first, so the mask allows each of them. Revision eco1 keeps
+    # the higher priority (the lower code), so the mask holds exactly one.
+    if revision == "eco1":
+        return min(mask, bit)
+    return mask | bit
+
+
+def project(table, config, start, length, priority, revision="base"):
     levels = [[0] * SUBCHANNELS for _ in range(length)]
     masks = [[1] * SUBCHANNELS for _ in range(length)]
     map_updates = 0
@@ -177,7 +189,7 @@ def project(table, config, start, length, priority):
                     row_levels[s] = level
                     row_masks[s] = bit
                 elif level == row_levels[s]:
-                    row_masks[s] |= bit
+                    row_masks[s] = merge_tie(row_masks[s], bit, revision)
     return levels, masks, map_updates, entry_updates
 
 
@@ -185,8 +197,9 @@ def count_updates(table, config, start, length, priority):
     return project(table, config, start, length, priority)[2]
 
 
-def evaluate_pass(table, history_written, history_codes, now, config, start, length, subchannels, priority, period):
-    levels, masks, map_updates, entry_updates = project(table, config, start, length, priority)
+def evaluate_pass(table, history_written, history_codes, now, config, start, length, subchannels, priority, period,
+                  revision="base"):
+    levels, masks, map_updates, entry_updates = project(table, config, start, length, priority, revision)
     pool = config.pool
     candidates = []
     if 0 < subchannels <= pool:
@@ -227,11 +240,13 @@ def evaluate_pass(table, history_written, history_codes, now, config, start, len
 
 
 class SreModel:
-    def __init__(self):
+    def __init__(self, revision="base"):
+        self.revision = revision
         self.config_register = CONFIG_RESET
         self.thr_registers = [THR_RESET] * THR_WORDS
         self.irq_status = 0
         self.irq_enable = 0
+        self.short_known = True
         self.status = (0, False, 0, 0)
         self.status_known = True
         self.fabric_releasing = False
@@ -286,6 +301,7 @@ class SreModel:
         self.thr_registers = [THR_RESET] * THR_WORDS
         self.irq_status = 0
         self.irq_enable = 0
+        self.short_known = True
         self.status = (0, False, 0, 0)
         self.status_known = True
         self.fabric_releasing = True
@@ -380,7 +396,7 @@ class SreModel:
         results = []
         for config in dict.fromkeys(self.config_options):
             result = evaluate_pass(self.table, self.history_written, self.history_codes, self.open_slot,
-                                   config, start, length, subchannels, priority, period)
+                                   config, start, length, subchannels, priority, period, self.revision)
             if not any(result.same_stream(other) for other in results):
                 results.append(result)
         copy_pending = None if self.copy_in_flight else False
@@ -407,9 +423,33 @@ class SreModel:
             self.status_known = True
         else:
             self.status_known = False
-        self.irq_status = 1
+        self.irq_status |= IRQ_DONE
+        if self.revision == "eco2":
+            self._report_short(state.results)
         self.status_settling = True
         self.status_copy_known = True
+
+    # revision eco2: sticky short-pass bit, set with the pass-done bit when the summary is short
+    def irq_bits(self):
+        return IRQ_DONE | IRQ_SHORT if self.revision == "eco2" else IRQ_DONE
+
+    def _report_short(self, results):
+        shorts = {result.short for result in results}
+        if shorts == {True}:
+            self.irq_status |= IRQ_SHORT
+        elif len(shorts) > 1 and not self.irq_status & IRQ_SHORT:
+            self.short_known = False
+
+    def irq(self):
+        if self.fabric_releasing:
+            raise TimingHazard("irq checked before the fabric reset is released")
+        if self.status_settling:
+            raise TimingHazard("irq checked while a pass report crosses to the fabric side")
+        if self.irq_status & self.irq_enable:
+            return True
+        if not self.short_known and self.irq_enable & IRQ_SHORT:
+            return None
+        return False
 
     # fabric side
 
@@ -440,10 +480,11 @@ class SreModel:
         elif address == ADDRESS_IRQ_STATUS:
             if self.status_settling:
                 raise TimingHazard("interrupt clear while a pass report crosses to the fabric side")
-            if data & 1:
-                self.irq_status = 0
+            self.irq_status &= ~(data & self.irq_bits())
+            if data & self.irq_bits() & IRQ_SHORT:
+                self.short_known = True
         elif address == ADDRESS_IRQ_ENABLE:
-            self.irq_enable = data & 1
+            self.irq_enable = data & self.irq_bits()
         if not configuration:
             return
         if self.pass_state is not None:
@@ -472,7 +513,7 @@ class SreModel:
             mask = MASK32 if self.status_known else ~((0x3FFF << 16) | 0x3FFF) & MASK32
             return candidates | survivors << 16, mask
         if address == ADDRESS_IRQ_STATUS:
-            return self.irq_status, MASK32
+            return self.irq_status, MASK32 if self.short_known else MASK32 & ~IRQ_SHORT
         if address == ADDRESS_IRQ_ENABLE:
             return self.irq_enable, MASK32
         if ADDRESS_THR <= address < ADDRESS_THR + 4 * THR_WORDS:

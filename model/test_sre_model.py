@@ -12,6 +12,7 @@ from sre_model import (  # noqa: E402
     HISTORY_DEPTH, LOG2_FRAC, SUBCHANNELS, Beat, CoreConfig, Reservation, SreModel, TimingHazard,
     control_word, db_average, db_code, evaluate_pass, exclusion_level, project, rssi_averages,
 )
+from sre_model import ADDRESS_IRQ_ENABLE, IRQ_DONE, IRQ_SHORT, MASK32  # noqa: E402
 
 
 def flat_config(threshold=30, top=31, pool=27):
@@ -409,3 +410,213 @@ def test_committed_cases_match_generator(tmp_path):
     gen_cases.generate(tmp_path, names, report=None)
     for name in names:
         assert (tmp_path / f"{name}.hex").read_text() == (cases / f"{name}.hex").read_text()
+
+
+# revision eco2: short-pass bit of IRQ_STATUS and its enable
+
+def short_pass_model(revision="eco2"):
+    # two candidates on a pool of 2 with top level 0; request priority 0 puts both at level 15, priority 1 at 0
+    model = SreModel(revision)
+    model.ahb_write(ADDRESS_CONFIG, 2 << 8 | 0)
+    model.ahb_write(ADDRESS_THR, 0x10101010)
+    model.poll()
+    model.wait(400)
+    model.slot(1)
+    for subchannel in range(2):
+        model.estimate(1, subchannel, *lanes_for(1 << 20))
+    model.slot(2)
+    model.control(control_word(99, 0, 2, 1, 0))
+    model.wait(48)
+    return model
+
+
+def run_short(model, short=True):
+    result = model.request(100, 1, 1, 0 if short else 1, 0)[0]
+    assert result.short == short
+    model.wait(200)
+
+
+def test_eco2_short_pass_sets_bit_until_cleared():
+    model = short_pass_model()
+    run_short(model, short=False)
+    assert model.ahb_read(ADDRESS_IRQ_STATUS) == (IRQ_DONE, MASK32)
+    run_short(model)
+    assert model.ahb_read(ADDRESS_IRQ_STATUS) == (IRQ_DONE | IRQ_SHORT, MASK32)
+    model.ahb_write(ADDRESS_IRQ_STATUS, IRQ_DONE)
+    run_short(model, short=False)
+    run_short(model, short=False)
+    assert model.ahb_read(ADDRESS_IRQ_STATUS) == (IRQ_DONE | IRQ_SHORT, MASK32)
+    assert model.ahb_read(ADDRESS_STATUS)[0] & 0x100 == 0
+
+
+@pytest.mark.parametrize("data, left", [(0, 3), (0xFFFFFFFC, 3), (1, 2), (2, 1), (3, 0), (0xFFFFFFFF, 0)])
+def test_eco2_write_of_one_clears_its_own_bit(data, left):
+    model = short_pass_model()
+    run_short(model)
+    model.ahb_write(ADDRESS_IRQ_STATUS, data)
+    assert model.ahb_read(ADDRESS_IRQ_STATUS) == (left, MASK32)
+
+
+@pytest.mark.parametrize("status, enable, level", [
+    (3, 0, False), (3, 1, True), (3, 2, True), (2, 1, False), (2, 2, True), (1, 2, False), (1, 3, True), (0, 3, False),
+])
+def test_eco2_enables_gate_irq(status, enable, level):
+    model = short_pass_model()
+    run_short(model)
+    model.ahb_write(ADDRESS_IRQ_STATUS, 3 & ~status)
+    model.ahb_write(ADDRESS_IRQ_ENABLE, enable)
+    assert model.irq() is level
+
+
+@pytest.mark.parametrize("revision, data, value", [
+    ("eco2", 0xFFFFFFFF, 3), ("eco2", 0xFFFFFFFE, 2), ("eco2", 0xFFFFFFFC, 0), ("base", 0xFFFFFFFF, 1),
+])
+def test_enable_read_back(revision, data, value):
+    model = SreModel(revision)
+    model.ahb_write(ADDRESS_IRQ_ENABLE, data)
+    assert model.ahb_read(ADDRESS_IRQ_ENABLE) == (value, MASK32)
+
+
+def test_base_has_no_short_bit():
+    model = short_pass_model("base")
+    run_short(model)
+    model.ahb_write(ADDRESS_IRQ_STATUS, IRQ_SHORT)
+    assert model.ahb_read(ADDRESS_IRQ_STATUS) == (IRQ_DONE, MASK32)
+
+
+def test_eco2_fabric_reset_clears_and_core_reset_keeps():
+    model = short_pass_model()
+    run_short(model)
+    model.ahb_write(ADDRESS_IRQ_ENABLE, 3)
+    model.core_reset()
+    assert model.ahb_read(ADDRESS_IRQ_STATUS) == (3, MASK32) and model.irq()
+    model.wait(400)
+    model.poll()
+    model.fabric_reset()
+    model.wait(40)
+    assert model.ahb_read(ADDRESS_IRQ_STATUS) == (0, MASK32)
+    assert model.ahb_read(ADDRESS_IRQ_ENABLE) == (0, MASK32)
+    assert model.irq() is False
+
+
+def test_eco2_aborted_short_pass_reports_nothing():
+    model = short_pass_model()
+    assert model.request(100, 1, 1, 0, 0, abort_delay=100) == []
+    model.wait(400)
+    assert model.ahb_read(ADDRESS_IRQ_STATUS) == (0, MASK32)
+
+
+def test_eco2_open_short_flag_leaves_the_bit_unchecked():
+    model = short_pass_model()
+    model.ahb_write(ADDRESS_THR, 0x50505050)
+    assert [result.short for result in model.request(100, 1, 1, 0, 0)] == [True, False]
+    model.wait(200)
+    assert model.ahb_read(ADDRESS_IRQ_STATUS) == (IRQ_DONE, MASK32 & ~IRQ_SHORT)
+    model.ahb_write(ADDRESS_IRQ_ENABLE, IRQ_SHORT)
+    assert model.irq() is None
+    model.ahb_write(ADDRESS_IRQ_STATUS, IRQ_SHORT)
+    assert model.ahb_read(ADDRESS_IRQ_STATUS) == (IRQ_DONE, MASK32)
+    assert model.irq() is False
+
+
+def test_eco2_cases_replay(tmp_path):
+    import gen_cases
+
+    names = ["empty", "config"]
+    gen_cases.generate(tmp_path, names, report=None, revision="eco2")
+    for name in names:
+        assert gen_cases.check_case(tmp_path / f"{name}.hex", "eco2") == []
+        committed = Path(__file__).resolve().parent.parent / "tests" / "cases" / "eco2" / f"{name}.hex"
+        assert (tmp_path / f"{name}.hex").read_text() == committed.read_text()
+    assert gen_cases.check_case(tmp_path / "empty.hex", "base") != []
+
+
+# revision eco1: the higher priority wins on an equal level
+
+def run_eco1(table, config, **options):
+    written, codes = empty_history()
+    options = {"start": 1000, "length": 1, "subchannels": 1, "priority": 0, "period": 0, **options}
+    return evaluate_pass(table, written, codes, None, config, options["start"], options["length"],
+                         options["subchannels"], options["priority"], options["period"], revision="eco1")
+
+
+@pytest.mark.parametrize("updates, level, priority", [
+    (((3, 5), (3, 2)), 3, 2),
+    (((3, 2), (3, 5)), 3, 2),
+    (((3, 4), (3, 4)), 3, 4),
+    (((3, 7), (3, 0)), 3, 0),
+    (((3, 7), (2, 0)), 3, 7),
+    (((2, 0), (3, 7)), 3, 7),
+    (((2, 0), (3, 6), (1, 1), (3, 4), (3, 5)), 3, 4),
+])
+def test_eco1_merge_of_one_entry(updates, level, priority):
+    table = [reservation(0, update_level, update_priority) for update_level, update_priority in updates]
+    beat = run_eco1(table, flat_config(pool=1)).beats[0]
+    assert (beat.level, beat.priorities) == (level, 1 << priority)
+
+
+def test_eco1_order_of_arrival_changes_nothing():
+    import itertools
+
+    records = [reservation(0, 3, 6), reservation(0, 3, 1), reservation(0, 2, 0), reservation(0, 3, 4),
+               reservation(1, 3, 5), reservation(1, 3, 3)]
+    seen = {tuple(run_eco1(list(order), flat_config(pool=2)).beats) for order in itertools.permutations(records)}
+    assert len(seen) == 1
+    assert [(b.subchannel, b.level, b.priorities) for b in seen.pop()] == [(0, 3, 1 << 1), (1, 3, 1 << 3)]
+
+
+def test_eco1_keeps_the_lowest_subchannel_rule():
+    config = flat_config(pool=4)
+    table = [reservation(0, 1, 0), reservation(1, 2, 6), reservation(1, 2, 3), reservation(2, 2, 0),
+             reservation(3, 2, 5)]
+    beats = run_eco1(table, config, subchannels=3).beats
+    assert [(b.subchannel, b.level, b.priorities) for b in beats] == [(0, 2, 1 << 3), (1, 2, 1 << 3)]
+
+
+def test_eco1_model_through_the_ports():
+    for revision, priorities in (("base", 0b10100), ("eco1", 0b00100)):
+        model = SreModel(revision)
+        model.ahb_write(ADDRESS_CONFIG, 1 << 8 | 31)
+        model.ahb_write(ADDRESS_THR, 0x1E1E1E1E)
+        model.ahb_write(ADDRESS_THR + 4, 0x1E1E1E1E)
+        model.poll()
+        model.wait(400)
+        model.slot(10)
+        model.estimate(1, 0, *lanes_for(10404))
+        model.slot(11)
+        for priority in (4, 2, 4):
+            model.control(control_word(999, 0, 1, 1, priority))
+        model.wait(48)
+        assert model.request(1000, 1, 1, 0, 0)[0].beats[0].priorities == priorities
+
+
+def test_eco1_tie_layout_meets_its_timing_rules():
+    import gen_cases
+
+    layout = gen_cases.tie_layout(18)
+    crossbar = len(gen_cases.TIE_SPACING_PASSES)
+    for lane in range(4):
+        for pass_index in range(crossbar + 1):
+            taken = {p for (l, p), record in layout.records.items() if l == lane and record[0] == pass_index}
+            assert all(sum(x + k in taken for k in range(5)) <= 2 for x in range(512))
+    entries = {}
+    for (lane, position), (pass_index, offset, byte, _) in layout.records.items():
+        entries.setdefault((pass_index, offset, byte), []).append((position, lane))
+    spacings = {}
+    for (pass_index, offset, byte), updates in entries.items():
+        positions = sorted(position for position, _ in updates)
+        if pass_index < crossbar:
+            spacings.setdefault((offset, positions[1] - positions[0]), []).append(byte)
+        else:
+            assert sum(positions.count(position) == 2 for position in set(positions)) == 1
+    assert sorted(spacings) == [(offset, spacing) for offset in range(16) for spacing in (1, 2, 3)]
+
+
+def test_eco1_cases_replay(tmp_path):
+    import gen_cases
+
+    gen_cases.generate(tmp_path, ["merge"], report=None, revision="eco1")
+    assert gen_cases.check_case(tmp_path / "merge.hex", "eco1") == []
+    assert gen_cases.check_case(tmp_path / "merge.hex", "base") != []
+    committed = Path(__file__).resolve().parent.parent / "tests" / "cases" / "eco1" / "merge.hex"
+    assert (tmp_path / "merge.hex").read_text() == committed.read_text()

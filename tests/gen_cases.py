@@ -12,6 +12,7 @@ from sre_model import (  # noqa: E402
     ADDRESS_THR, MASK32, THR_WORDS, WAIT_FABRIC_RELEASE, WAIT_RECORD, WAIT_STATUS, WAIT_SWEEP,
     CoreConfig, SreModel, control_word, count_updates, db_code,
 )
+from sre_model import IRQ_DONE, IRQ_SHORT  # noqa: E402
 
 OP_AHB_WRITE = 0x01
 OP_AHB_READ = 0x02
@@ -28,6 +29,7 @@ OP_POLL = 0x0C
 OP_FIGURE = 0x0D
 OP_MIDPASS = 0x0E
 OP_END_MIDPASS = 0x0F
+OP_IRQ = 0x10
 OP_END = 0xFF
 
 LANE_MAX = 2047
@@ -101,10 +103,10 @@ def threshold_words(rows):
 
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, revision="base"):
         self.name = name
         self.rng = random.Random(seed)
-        self.model = SreModel()
+        self.model = SreModel(revision)
         self.lines = []
         self.cycles = 0
         self.last_strobe = -CYCLES_SLOT_SPACING
@@ -180,6 +182,15 @@ class Case:
         self.read(ADDRESS_STATUS)
         self.read(ADDRESS_COUNTS)
         self.read(ADDRESS_IRQ_STATUS)
+
+    def check_irq(self):
+        self.settle_fabric()
+        self.settle_status()
+        level = self.model.irq()
+        if level is None:
+            raise ValueError("irq level left open by the model")
+        self.event(OP_IRQ, int(level))
+        self.cycles += CYCLES_AHB
 
     # demodulator interface
 
@@ -840,6 +851,334 @@ def case_random2(case):
     random_scenario(case, 80)
 
 
+# revision eco1: directed tests of the tie-break at one map entry
+
+# Each pass reads a window of 16 slots on a pool of 4 subchannels, so its 64 candidates are exactly the map entries
+# of subchannel group 0 at offsets 0 to 15: offset o sits in map bank o div 2, half o mod 2, and the subchannel
+# picks the byte. Every entry ends at level 3, so k is 3 and every candidate is sent with its priority.
+TIE_START = 30000
+TIE_PASS_STRIDE = 4096
+TIE_WINDOW = 16
+TIE_POOL = 4
+TIE_PERIOD = 64
+TIE_RSRP = 40
+TABLE_WORDS = 256
+
+# request priority 6 puts record priority 0 one level lower (2) than the others (3); request priority 2 gives
+# every record priority level 3
+TIE_LEVEL_REQUEST = 6
+TIE_EQUAL_REQUEST = 2
+TIE_THRESHOLD = 31
+TIE_LOWER_THRESHOLD = 34
+
+# equal-level pairs (lower priority, higher priority), picked by bank and half
+TIE_PAIRS = {
+    TIE_LEVEL_REQUEST: ((5, 2), (4, 3), (7, 6), (6, 5), (3, 1), (7, 4), (2, 1), (6, 2)),
+    TIE_EQUAL_REQUEST: ((4, 0), (1, 0), (7, 0), (5, 3), (6, 4), (3, 2), (7, 5), (2, 0)),
+}
+
+# the four spacing passes: request priority, then the (scenario, spacing) of bytes 0 to 3 before the rotation by bank
+TIE_SPACING_PASSES = (
+    (TIE_LEVEL_REQUEST, (("higher level first", 1), ("higher level first", 2), ("higher level first", 3),
+                         ("lower level first", 1))),
+    (TIE_LEVEL_REQUEST, (("lower level first", 2), ("lower level first", 3), ("higher second", 1),
+                         ("lower second", 1))),
+    (TIE_EQUAL_REQUEST, (("higher second", 2), ("higher second", 3), ("lower second", 2), ("lower second", 3))),
+    (TIE_EQUAL_REQUEST, (("equal", 1), ("equal", 2), ("equal", 3), ("higher second", 1))),
+)
+
+# the crossbar pass: per bank, the two lanes (X, Y) of its pair reach one entry (half, byte) in the same cycle with
+# the priorities given as (X, Y). A lone update of priority 0 (level 2) from one lane first sets the bank's
+# round-robin pointer, so that X is served first in the first group and Y in the second.
+TIE_CROSSBAR_EVENTS = (
+    ("alone", "Y", (1, 3), 0),
+    ("both", (0, 0), (5, 2)),
+    ("both", (0, 1), (2, 5)),
+    ("both", (1, 0), (7, 0)),
+    ("alone", "X", (1, 3), 0),
+    ("both", (0, 2), (2, 5)),
+    ("both", (0, 3), (5, 2)),
+    ("both", (1, 1), (0, 7)),
+    ("both", (1, 2), (4, 4)),
+    ("both", (1, 3), (1, 3)),
+)
+
+
+def tie_priorities(scenario, request, bank, half):
+    lower, higher = TIE_PAIRS[request][(bank + 3 * half) % 8]
+    if scenario == "higher level first":
+        return 7, 0
+    if scenario == "lower level first":
+        return 0, 7
+    if scenario == "higher second":
+        return lower, higher
+    if scenario == "lower second":
+        return higher, lower
+    return ((bank + 5 * half) % 8,) * 2
+
+
+# Lane l reads table bank l and then bank l + 4, a word a cycle, so the record at table index n is read at scan
+# position n div 8, or 256 + n div 8 when n mod 8 is 4 or more, and its update reaches the map a fixed number of
+# cycles later. A lane keeps at most 8 records in flight. A record that makes an update holds its place for 10
+# cycles and a dropped one for at most 5, so no read waits while no 5 consecutive positions of a lane hold more than
+# 2 records of the pass that runs.
+class TieLayout:
+    def __init__(self, first_word):
+        self.first_word = first_word
+        self.records = {}
+
+    def usable(self, lane, position):
+        return (self.first_word <= position % TABLE_WORDS and position < 2 * TABLE_WORDS
+                and (lane, position) not in self.records)
+
+    def sparse(self, lane, positions, pass_index, apart):
+        taken = {p for (l, p), record in self.records.items() if l == lane and record[0] == pass_index}
+        if any(p + step in taken for p in positions for step in range(-apart + 1, apart) if step):
+            return False
+        taken |= set(positions)
+        return all(sum(x + k in taken for k in range(5)) <= 2 for x in range(min(positions) - 4, max(positions) + 1))
+
+    def fits(self, places, pass_index, apart=1):
+        if not all(self.usable(lane, position) for lane, position in places):
+            return False
+        lanes = {lane for lane, _ in places}
+        return all(self.sparse(lane, [p for l, p in places if l == lane], pass_index, apart) for lane in lanes)
+
+    def candidates(self, earliest=0):
+        for word in range(self.first_word, TABLE_WORDS):
+            for half in range(2):
+                position = word + TABLE_WORDS * half
+                if position >= earliest:
+                    yield position
+
+    def place_pair(self, lane, spacing, first, second):
+        for position in self.candidates():
+            places = [(lane, position), (lane, position + spacing)]
+            if position % TABLE_WORDS + spacing < TABLE_WORDS and self.fits(places, first[0]):
+                self.records[places[0]] = first
+                self.records[places[1]] = second
+                return position
+        raise ValueError("no room left in the table for a tie-break pair")
+
+    def place_together(self, earliest, entries, pass_index):
+        # the lanes stay in step, since a lane that loses a grant is a cycle late only until its next free position
+        for position in self.candidates(earliest):
+            places = [(lane, position) for lane, _ in entries]
+            if self.fits(places, pass_index, apart=2):
+                for lane, record in entries:
+                    self.records[(lane, position)] = record
+                return position
+        raise ValueError("no room left in the table for a crossbar event")
+
+    def last_word(self):
+        return max(position % TABLE_WORDS for _, position in self.records)
+
+
+def tie_record(pass_index, offset, subchannel, priority):
+    return (pass_index, offset, subchannel, priority)
+
+
+def tie_layout(first_word):
+    layout = TieLayout(first_word)
+    crossbar_pass = len(TIE_SPACING_PASSES)
+
+    # crossbar pass first, since it needs the same position in two lanes
+    latest = {}
+    for event in TIE_CROSSBAR_EVENTS:
+        for bank in range(8):
+            pair = (0, 1) if bank < 4 else (2, 3)
+            if event[0] == "alone":
+                _, who, (half, byte), priority = event
+                lane = pair[0] if who == "X" else pair[1]
+                entries = [(lane, tie_record(crossbar_pass, 2 * bank + half, byte, priority))]
+            else:
+                _, (half, byte), priorities = event
+                entries = [(lane, tie_record(crossbar_pass, 2 * bank + half, byte, priority))
+                           for lane, priority in zip(pair, priorities)]
+            latest[bank] = layout.place_together(latest.get(bank, -1) + 1, entries, crossbar_pass)
+
+    # spacing passes, one lane for each pair of banks, the passes taken in turn so that they share the positions
+    units = []
+    for pass_index, (request, scenarios) in enumerate(TIE_SPACING_PASSES):
+        for bank in range(8):
+            for half in range(2):
+                for index, (scenario, spacing) in enumerate(scenarios):
+                    byte = (index + bank) % 4
+                    first, second = tie_priorities(scenario, request, bank, half)
+                    units.append((pass_index, bank, half, byte, spacing, first, second))
+    units.sort(key=lambda unit: (unit[1] // 2, unit[1], unit[2], unit[3], unit[0]))
+    for pass_index, bank, half, byte, spacing, first, second in units:
+        offset = 2 * bank + half
+        layout.place_pair(bank // 2, spacing, tie_record(pass_index, offset, byte, first),
+                          tie_record(pass_index, offset, byte, second))
+    return layout
+
+
+def tie_thresholds():
+    rows = flat_rows(TIE_THRESHOLD)
+    rows[TIE_LEVEL_REQUEST] = [TIE_LOWER_THRESHOLD] + [TIE_THRESHOLD] * 7
+    return rows
+
+
+def tie_break_tests(case):
+    rng = case.rng
+    case.comment("tie-break at one map entry: two updates 1, 2 and 3 cycles apart, and two lanes in one cycle")
+    case.write_config(31, TIE_POOL)
+    case.write_thresholds(tie_thresholds())
+    case.poll()
+    case.slot(805)
+    for subchannel in range(TIE_POOL):
+        case.estimate_code(1, subchannel, TIE_RSRP)
+    case.slot(806)
+
+    # records without period fill every table index that the layout leaves free
+    def filler():
+        count = rng.randint(1, 4)
+        case.control(rng.randint(0, 65535), rng.randint(0, 31 - count), count, 0, rng.randint(0, 7))
+
+    first_word = -(-case.model.next_entry // 8)
+    while case.model.next_entry < 8 * first_word:
+        filler()
+    layout = tie_layout(first_word)
+    for word in range(first_word, layout.last_word() + 1):
+        for bank in range(8):
+            record = layout.records.get((bank % 4, word + TABLE_WORDS * (bank // 4)))
+            if record is None:
+                filler()
+                continue
+            pass_index, offset, subchannel, priority = record
+            start = TIE_START + TIE_PASS_STRIDE * pass_index
+            distance = TIE_PERIOD - offset if offset else TIE_PERIOD
+            case.control(start - distance, subchannel, 1, TIE_PERIOD, priority)
+
+    for pass_index, (request, _) in enumerate(TIE_SPACING_PASSES):
+        case.comment(f"spacing pass {pass_index}")
+        case.request(TIE_START + TIE_PASS_STRIDE * pass_index, TIE_WINDOW, 1, request, 0)
+    case.comment("crossbar pass")
+    case.request(TIE_START + TIE_PASS_STRIDE * len(TIE_SPACING_PASSES), TIE_WINDOW, 1, TIE_LEVEL_REQUEST, 0)
+    case.read_summary()
+
+
+# revision eco2: directed tests of the short-pass bit of IRQ_STATUS, its enable and irq
+
+# reservations more than 2,047 slots before the window are not projected, so every candidate is at level 0
+SHORT_FAR_START = 7000
+
+
+def near_pass(case):
+    case.request(4000, 2, 2, 7, 0)
+
+
+def far_pass(case):
+    case.request(SHORT_FAR_START, 4, 1, 7, 0)
+
+
+def short_interrupt_tests(case):
+    both = IRQ_DONE | IRQ_SHORT
+    case.comment("short-pass interrupt: top level 0, every candidate at level 1 or more in a short pass")
+    case.write(ADDRESS_IRQ_ENABLE, 0)
+    case.write(ADDRESS_IRQ_STATUS, both)
+    case.read(ADDRESS_IRQ_STATUS)
+    case.check_irq()
+    near_pass(case)
+    case.read_summary()
+    case.check_irq()
+
+    case.comment("each enable alone raises irq")
+    for enable in (IRQ_SHORT, IRQ_DONE, both, 0):
+        case.write(ADDRESS_IRQ_ENABLE, enable)
+        case.read(ADDRESS_IRQ_ENABLE)
+        case.check_irq()
+
+    case.comment("a write of 0 or to undefined bits clears nothing, a write of 1 only its own bit")
+    for data in (0, 0xFFFFFFFC, IRQ_DONE):
+        case.write(ADDRESS_IRQ_STATUS, data)
+        case.read(ADDRESS_IRQ_STATUS)
+    for enable in (IRQ_DONE, IRQ_SHORT):
+        case.write(ADDRESS_IRQ_ENABLE, enable)
+        case.check_irq()
+
+    case.comment("a pass that is not short leaves the short-pass bit as it was")
+    far_pass(case)
+    case.read_summary()
+    case.check_irq()
+    case.write(ADDRESS_IRQ_STATUS, IRQ_SHORT)
+    case.read(ADDRESS_IRQ_STATUS)
+    case.check_irq()
+    far_pass(case)
+    case.read_summary()
+    case.check_irq()
+
+    case.comment("the bit stays set through later passes")
+    near_pass(case)
+    case.write(ADDRESS_IRQ_STATUS, IRQ_DONE)
+    for _ in range(2):
+        far_pass(case)
+        case.read_summary()
+        case.check_irq()
+
+    case.comment("enable read-back ignores undefined bits")
+    for data in (0xFFFFFFFF, 0xFFFFFFFC, 0xFFFFFFFE):
+        case.write(ADDRESS_IRQ_ENABLE, data)
+        case.read(ADDRESS_IRQ_ENABLE)
+        case.check_irq()
+
+    case.comment("a fabric reset clears both bits and both enables")
+    case.write(ADDRESS_IRQ_ENABLE, both)
+    case.read(ADDRESS_IRQ_STATUS)
+    case.check_irq()
+    case.fabric_reset(8)
+    for address in (ADDRESS_IRQ_STATUS, ADDRESS_IRQ_ENABLE, ADDRESS_STATUS):
+        case.read(address)
+    case.check_irq()
+    case.comment("the core keeps its copy, so a short pass sets the bit again")
+    case.write(ADDRESS_IRQ_ENABLE, IRQ_SHORT)
+    near_pass(case)
+    case.read_summary()
+    case.check_irq()
+
+    case.comment("a core reset alone sets no bit and clears none")
+    case.core_reset(8)
+    case.read(ADDRESS_IRQ_STATUS)
+    case.check_irq()
+    case.write(ADDRESS_IRQ_STATUS, both)
+    case.core_reset(8)
+    case.read(ADDRESS_IRQ_STATUS)
+    case.check_irq()
+
+    case.comment("the table again, every candidate at level 6")
+    case.write_config(0, 20)
+    case.write_thresholds(flat_rows(40))
+    case.poll()
+    case.slot(610)
+    for subchannel in range(20):
+        case.estimate_code(1, subchannel, 58)
+    case.slot(611)
+    case.control(3990, 0, 20, 1, 6)
+    near_pass(case)
+    case.read_summary()
+    case.write(ADDRESS_IRQ_STATUS, both)
+    case.comment("a short pass ended by a core reset reports nothing")
+    case.request(4000, 2, 2, 7, 0, abort_delay=100)
+    case.read(ADDRESS_IRQ_STATUS)
+    case.check_irq()
+    case.comment("the emptied table then gives a pass that is not short")
+    case.poll()
+    near_pass(case)
+    case.read_summary()
+    case.check_irq()
+
+
+def case_empty_eco2(case):
+    case_empty(case)
+    short_interrupt_tests(case)
+
+
+def case_merge_eco1(case):
+    case_merge(case)
+    tie_break_tests(case)
+
+
 CASES = (
     ("workload", 101, case_workload),
     ("narrow", 102, case_narrow),
@@ -852,15 +1191,22 @@ CASES = (
     ("random2", 109, case_random2),
 )
 
+# a revision's cases are the base cases written by its model, with the named ones replaced
+REVISION_CASES = {
+    "eco1": {"merge": case_merge_eco1},
+    "eco2": {"empty": case_empty_eco2},
+}
 
-def generate(directory, names=None, report=sys.stdout):
+
+def generate(directory, names=None, report=sys.stdout, revision="base"):
     directory = Path(directory)
     directory.mkdir(parents=True, exist_ok=True)
     built = []
     for name, seed, function in CASES:
         if names and name not in names:
             continue
-        case = Case(name, seed)
+        function = REVISION_CASES.get(revision, {}).get(name, function)
+        case = Case(name, seed, revision)
         updates = function(case)
         case.finish(directory)
         built.append((case, updates))
@@ -890,9 +1236,9 @@ def decode_beat(word):
             bool(word >> 39 & 1), bool(word >> 40 & 1), (word >> 41) & 31, bool(word >> 46 & 1))
 
 
-def check_case(path):
+def check_case(path, revision="base"):
     words = read_words(path)
-    model = SreModel()
+    model = SreModel(revision)
     problems = []
     index = 0
     while index < len(words):
@@ -945,6 +1291,10 @@ def check_case(path):
             model.poll()
         elif op == OP_END_MIDPASS:
             model.end_pass()
+        elif op == OP_IRQ:
+            level = model.irq()
+            if level is None or int(level) != word & 1:
+                problems.append(f"word {index - 1}: irq {word & 1}, model {level}")
         elif op == OP_END:
             return problems
         elif op not in (OP_FIGURE, OP_MIDPASS):
@@ -955,15 +1305,21 @@ def check_case(path):
 
 def main():
     parser = argparse.ArgumentParser(description="write the test cases of tests/cases")
-    parser.add_argument("--output", default=str(Path(__file__).resolve().parent / "cases"))
+    parser.add_argument("--output", help="folder of the cases (tests/cases, or tests/cases/REVISION)")
+    parser.add_argument("--revision", default="base", choices=["base", *REVISION_CASES],
+                        help="model revision; a revision's cases go to their own folder")
     parser.add_argument("--check", action="store_true", help="replay the written files through the model")
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args()
-    built = generate(arguments.output, arguments.names)
+    output = Path(__file__).resolve().parent / "cases"
+    if arguments.revision != "base":
+        output = output / arguments.revision
+    output = Path(arguments.output) if arguments.output else output
+    built = generate(output, arguments.names, revision=arguments.revision)
     if arguments.check:
         failed = 0
         for case, _ in built:
-            problems = check_case(Path(arguments.output) / f"{case.name}.hex")
+            problems = check_case(output / f"{case.name}.hex", arguments.revision)
             failed += bool(problems)
             print(f"{case.name:12s} replay {'ok' if not problems else problems[:3]}")
         sys.exit(1 if failed else 0)
