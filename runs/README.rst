@@ -116,3 +116,51 @@ none. Routed runs report the flow's own slack on extracted parasitics.
 
 The cell area is that of the standard cells and memories that placement
 reports (design area). The choice of LANES is recorded in ``lanes.rst``.
+
+Pictures
+--------
+
+Both pictures of the routed layout are drawn by ``flow/routed_image.py`` from
+the base layout of run R3, the ``build/sre/final.def`` that the flow of commit
+eb234e7 wrote. ``make final`` draws them as ``routed_units.png`` and
+``routing.png`` in the build folder, and the committed copies are
+``doc/images/routed.png`` and ``images/routing.png``.
+
+``doc/images/routed.png`` shows the standard cells coloured by unit, the
+memories with their bank names and the pins by interface. A cell without a
+unit in its name takes the unit of most of the registers and memories that it
+drives, through other such cells, or else that of most of its drivers.
+
+``images/routing.png`` shows the signal wire length on M2 to M7 in each
+2.28 um tile as a share of the track length in the tile. Tracks under memory
+and cell obstructions and under supply wires are not counted. The wire lengths
+per layer agree with the router's report to within 1 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - wire length (mm)
+     - share of the tracks
+   * - M2
+     - 130
+     - 15%
+   * - M3
+     - 192
+     - 18%
+   * - M4
+     - 189
+     - 23%
+   * - M5
+     - 117
+     - 12%
+   * - M6
+     - 175
+     - 24%
+   * - M7
+     - 61
+     - 8%
+
+The median tile uses 14% of its tracks and the fullest 57%. The fullest
+tiles lie along the lower edge of the map banks and at the lower end of the
+channel between history banks 4 and 5. The sorter's area is the largest region above 35%.
