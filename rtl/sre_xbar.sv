@@ -85,6 +85,21 @@ module sre_xbar #(
     end
   end
 
+  // bounded wait at a bank
+  // Sign-off's simulator takes no sequence repetition, so the history is written out, for up to 8 lanes.
+  property granted_in_time(logic waiting, logic granted);
+    @(posedge clk) disable iff (!rst_n)
+    LANES <= 8
+      && $past(waiting, 1)
+      && (LANES < 3 || $past(waiting, 2))
+      && (LANES < 4 || $past(waiting, 3))
+      && (LANES < 5 || $past(waiting, 4))
+      && (LANES < 6 || $past(waiting, 5))
+      && (LANES < 7 || $past(waiting, 6))
+      && (LANES < 8 || $past(waiting, 7))
+      |-> granted;
+  endproperty
+
   // round-robin choice per bank
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic [LANES-1:0] requests;
@@ -122,6 +137,10 @@ module sre_xbar #(
           end
         end
       end
+    end
+
+    for (genvar l = 0; l < LANES; l++) begin : g_wait
+      granted: assert property (granted_in_time(requests[l] && !grant[b][l], grant[b][l]));
     end
 
     assign bank_valid[b] = requests != '0;

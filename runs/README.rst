@@ -113,6 +113,16 @@ none. Routed runs report the flow's own slack on extracted parasitics.
      - 0
      - 31,823
      - ``ir.rst``
+   * - R4
+     - routed, GDS
+     - 4
+     - +11.0
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 31,299
+     - ``hold.rst``, ``paths.rst``
 
 The cell area is that of the standard cells and memories that placement
 reports (design area). The choice of LANES is recorded in ``lanes.rst``.
@@ -121,8 +131,8 @@ Pictures
 --------
 
 Both pictures of the routed layout are drawn by ``flow/routed_image.py`` from
-the base layout of run R3, the ``build/sre/final.def`` that the flow of commit
-eb234e7 wrote. ``make final`` draws them as ``routed_units.png`` and
+the base layout of run R4, the ``build/sre/final.def`` that the flow of commit
+a6ce538 wrote. ``make final`` draws them as ``routed_units.png`` and
 ``routing.png`` in the build folder, and the committed copies are
 ``doc/images/routed.png`` and ``images/routing.png``.
 
@@ -133,8 +143,8 @@ drives, through other such cells, or else that of most of its drivers.
 
 ``images/routing.png`` shows the signal wire length on M2 to M7 in each
 2.28 um tile as a share of the track length in the tile. Tracks under memory
-and cell obstructions and under supply wires are not counted. The wire lengths
-per layer agree with the router's report to within 1 um.
+and cell obstructions and under supply wires are not counted. On R3 the wire
+lengths per layer agreed with the router's report to within 1 um.
 
 .. list-table::
    :header-rows: 1
@@ -143,24 +153,25 @@ per layer agree with the router's report to within 1 um.
      - wire length (mm)
      - share of the tracks
    * - M2
-     - 130
-     - 15%
+     - 140
+     - 16%
    * - M3
      - 192
      - 18%
    * - M4
-     - 189
-     - 23%
+     - 217
+     - 26%
    * - M5
-     - 117
+     - 123
      - 12%
    * - M6
-     - 175
-     - 24%
+     - 188
+     - 25%
    * - M7
      - 61
      - 8%
 
-The median tile uses 14% of its tracks and the fullest 57%. The fullest
+The median tile uses 15% of its tracks and the fullest 63%. The fullest
 tiles lie along the lower edge of the map banks and at the lower end of the
-channel between history banks 4 and 5. The sorter's area is the largest region above 35%.
+channel between history banks 4 and 5, and the sorter's area is the largest
+region above 35%. The global route of R4 ends with no overflow.

@@ -4,6 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-steps
 jobs=${SIGNOFF_FULL_JOBS:-6}
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command
 passed=0
 failed=0
 failures=""
@@ -25,7 +26,7 @@ step() {
 }
 
 step flow make final
-step signoff signoff run signoff/sre.toml -j "$jobs"
+step signoff signoff run signoff/sre.toml -j "$jobs" ${SIGNOFF_FLAGS:-}
 step floorplan make floorplan-check
 step route make route-check
 step scan make scan-sim
