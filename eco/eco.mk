@@ -1,10 +1,14 @@
 # functional changes after netlist freeze: each is a set of patches in eco/NAME, applied to a copy of the
-# design under build/sre_NAME/src, and a scripted stage on the frozen base's routed database
+# design under build/sre_NAME/src, and a scripted stage flow/NAME.tcl on the frozen base's routed database
 ECO_REVISIONS = eco1 eco2
+ECO_BASE_DIR = build/$(DESIGN)
+ECO_TARGETS = $(foreach name,$(ECO_REVISIONS),$(name)-source $(name)-bench $(name)-synth $(name) $(name)-equiv)
 
-.PHONY: eco-sources $(addsuffix -source,$(ECO_REVISIONS)) $(addsuffix -bench,$(ECO_REVISIONS))
+.PHONY: eco-sources ecos $(ECO_TARGETS)
 
 eco-sources: $(addsuffix -source,$(ECO_REVISIONS))
+
+ecos: $(ECO_REVISIONS)
 
 $(addsuffix -source,$(ECO_REVISIONS)): %-source:
 	python3 scripts/eco_source.py $* --out build/sre_$*/src
@@ -12,3 +16,45 @@ $(addsuffix -source,$(ECO_REVISIONS)): %-source:
 # the revision's testbench runs and design checks in sign-off
 $(addsuffix -bench,$(ECO_REVISIONS)): %-bench: %-source
 	signoff run signoff/sre_$*.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/$*-bench
+
+# synthesis of the patched RTL, the reference of the changed netlist in sign-off's equivalence check
+$(addsuffix -synth,$(ECO_REVISIONS)): %-synth: %-source
+	$(MAKE) --no-print-directory BUILD_DIR=build/sre_$* RTL_FILE_LIST=build/sre_$*/src/rtl/files.f build/sre_$*/synth.v
+
+# the change on the base's routed database, to GDS
+$(ECO_REVISIONS): %: %-synth $(ECO_BASE_DIR)/final.def
+	$(MAKE) --no-print-directory ECO_NAME=$* eco-stage
+
+# the changed netlist against the patched RTL
+$(addsuffix -equiv,$(ECO_REVISIONS)): %-equiv: %-synth
+	$(MAKE) --no-print-directory BUILD_DIR=build/sre_$* RTL_FILE_LIST=build/sre_$*/src/rtl/files.f \
+	  NETLIST=build/sre_$*/final.v equiv
+
+ifdef ECO_NAME
+ECO_DIR = build/sre_$(ECO_NAME)
+ECO_INPUTS = $(SDC_FILE) flow/load_corners.tcl flow/rc.tcl flow/reports.tcl flow/eco.tcl flow/$(ECO_NAME).tcl \
+  $(ECO_BASE_DIR)/final.def
+
+.PHONY: eco-stage
+eco-stage: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/eco.inputs: FORCE
+	@mkdir -p $(ECO_DIR)
+	@{ echo '$(HOLD_MARGIN) $(FILL_CELLS) $(ROUTE_ITERATIONS)'; sha256sum $(ECO_INPUTS); } | cmp -s - $@ \
+	  || { echo '$(HOLD_MARGIN) $(FILL_CELLS) $(ROUTE_ITERATIONS)'; sha256sum $(ECO_INPUTS); } > $@
+
+$(ECO_DIR)/final.def: $(ECO_DIR)/eco.inputs
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	start=$$(date +%s); \
+	env $(LAYOUT_ENV) RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports BASE_DIR=$(ECO_BASE_DIR) \
+	  ECO_NAME=$(ECO_NAME) $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/$(ECO_NAME).tcl > $(ECO_DIR)/logs/eco.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_DIR)/logs/eco.log; exit 1; }; \
+	echo "$(ECO_NAME) $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/logs/times.txt
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
+	env FLOW_HOME=$(FLOW_HOME) MACROS="$(MACROS)" DESIGN=$(DESIGN) GDS_DEF=$(ECO_DIR)/final.def GDS_FILE=$@ \
+	  klayout -zz -r flow/gds.py > $(ECO_DIR)/logs/gds.log 2>&1 || { rm -f $@; tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
+endif
+
+.PHONY: FORCE
+FORCE:
