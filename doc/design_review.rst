@@ -142,3 +142,65 @@ Second review
        any tied priority. Across subchannels the lowest subchannel's priority
        is returned.
      - ``merge``
+
+Review of the functional changes
+--------------------------------
+
+The two changes after netlist freeze were reviewed before their layout
+scripts were written, against the requirements, the plan, the interface and
+the patches, by working cases through the RTL patches, the testbench patches
+and the netlist approach on the routed base. The cones of the 32 map merges
+were taken from the routed netlist and simulated against the base RTL (3,000
+random vectors each, no mismatch) before the approach was judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Each priority bit of a merge is built from two select nets, one that
+       keeps the stored bits and one that takes the update's. The first
+       approach changed only the first. In bank 2, byte 3, a stored level 11
+       with priority 7 met an update of level 11 with priority 1: both selects
+       read 1, so the bits were written as priority 0. The planned cones
+       mismatched the revision's RTL in 6,998 of 64,000 vectors, in every
+       merge.
+     - high
+     - The take select is gated by the new term as well, which adds one cell
+       a merge (9 in all).
+     - ``make eco1-equiv``, sign-off ``equiv`` and ``rtl`` of ``sre_eco1``
+   * - E2
+     - With E1 the change needs 288 cells for the 32 merges, which leaves 12 of
+       the 300 for timing repair, and it adds a gate to the keep and take
+       selects of every merge. On layout R3 seven of eight banks were already
+       below the 60 ps that the first review kept for it on the merge path.
+     - high
+     - The base was rebuilt with the memories clocked ahead and the merge
+       margin kept in repair (layout R4: 69 to 93 ps by the flow's timer). The
+       change is timed on the routed base and its size counted in the stage.
+     - ``runs/eco1.rst``, goal ``eco_size`` of ``sre_eco1``
+   * - E3
+     - The revision's merge run placed the "higher priority second" order on
+       one byte a bank for each spacing. Of 128 mutants that keep the base
+       rule in one bank, byte and source of the stored value, 45 passed every
+       run (for example bank 0, byte 1, the forward from the last write).
+     - medium
+     - The order is placed in every bank, half and byte at spacings 1, 2 and 3.
+     - ``merge`` of the revision, the 128 mutants run again
+   * - E4
+     - The new status bit samples the short flag through its own logic on the
+       ungated fabric leaf, a new endpoint of the crossing from ``clk_core``,
+       while the plan said the change adds no crossing.
+     - low
+     - The plan names the new endpoint of the qualified crossing.
+     - sign-off ``crossings`` of ``sre_eco2``
+
+No fault was shown in the revision's RTL of either change, in the rule of the
+first change (a maximum over the level and the inverted priority, so it does
+not depend on order), or in the second change's testbench, which killed 11
+mutants of the interrupt logic, the set and clear race among them.
