@@ -877,7 +877,9 @@ TIE_PAIRS = {
     TIE_EQUAL_REQUEST: ((4, 0), (1, 0), (7, 0), (5, 3), (6, 4), (3, 2), (7, 5), (2, 0)),
 }
 
-# the four spacing passes: request priority, then the (scenario, spacing) of bytes 0 to 3 before the rotation by bank
+# the spacing passes: request priority, then the (scenario, spacing) of bytes 0 to 3 before the rotation by bank.
+# "higher second" is the one order in which the revision differs from the base. Each of its spacings stands once at
+# every byte position, which with the rotation reaches every (bank, half, byte).
 TIE_SPACING_PASSES = (
     (TIE_LEVEL_REQUEST, (("higher level first", 1), ("higher level first", 2), ("higher level first", 3),
                          ("lower level first", 1))),
@@ -885,6 +887,8 @@ TIE_SPACING_PASSES = (
                          ("lower second", 1))),
     (TIE_EQUAL_REQUEST, (("higher second", 2), ("higher second", 3), ("lower second", 2), ("lower second", 3))),
     (TIE_EQUAL_REQUEST, (("equal", 1), ("equal", 2), ("equal", 3), ("higher second", 1))),
+    (TIE_LEVEL_REQUEST, (("higher second", 1), ("higher second", 2), ("higher second", 3), ("higher second", 2))),
+    (TIE_EQUAL_REQUEST, (("higher second", 3), ("higher second", 1), ("higher second", 2), ("higher second", 3))),
 )
 
 # the crossbar pass: per bank, the two lanes (X, Y) of its pair reach one entry (half, byte) in the same cycle with
