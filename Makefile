@@ -1,6 +1,7 @@
 include flow/Makefile.stages
 include tools/sim.mk
 include eco/eco.mk
+include flow/Makefile.views
 
 SIGNOFF_CONFIG = signoff/sre.toml
 SIGNOFF_JOBS ?= 8

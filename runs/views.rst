@@ -1,0 +1,246 @@
+Hand-off views
+==============
+
+The views of ``sre`` for chip integration are made from a final database by
+``make views``, into ``build/sre/views`` for the base layout. ``make
+views-eco1`` and ``make views-eco2`` make those of a revision, from
+``build/sre_eco1`` or ``build/sre_eco2``, into its own ``views`` folder, and
+stop with a message while the revision has no final database. The database is
+taken as it is and never rebuilt by these targets. Like the flow's stages, a
+view is made again only when the checksum of the database, of a script or of
+the constraints changes. The figures below come from layout R4
+(``build/sre/final.odb``, written by the flow of commit ``a6ce538``) and from
+the final database of revision eco1 that ``flow/eco1.tcl`` made from R4. The
+views of eco2 were not made, because its database did not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - made by
+   * - ``sre.gds``
+     - layout, a copy of ``final.gds``
+     - copy
+   * - ``sre.v``
+     - netlist without fill and taps, a copy of ``final.v``
+     - copy
+   * - ``sre.lef``
+     - abstract with pins, obstructions and the 282.096 by 187.920 um outline
+     - ``flow/views_abstract.tcl``, ``write_abstract_lef``
+   * - ``sre_slow.lib``, ``sre_fast.lib``
+     - timing model at SS and at FF, cell ``sre``
+     - ``flow/views.tcl`` with ``CORNER=slow`` or ``fast``, ``write_timing_model``
+   * - ``sre_slow.spef``, ``sre_fast.spef``
+     - parasitics of the routed wires
+     - ``flow/views.tcl``, ``extract_parasitics`` and ``write_spef``
+   * - ``sre_func.sdc``, ``sre_shift.sdc``
+     - constraints of each mode, as the built tree resolves them
+     - ``flow/views_sdc.tcl`` with ``MODE=func`` or ``shift``, ``write_sdc``
+
+Building
+--------
+
+Each timing model is written in a session of its own with only its corner's
+libraries loaded (``flow/load_corner.tcl``), so that the fast model cannot
+take the slow clock-to-output. The session reads ``constraints/func.sdc``,
+writes a copy without its ``set_driving_cell`` lines to
+``views/work/model_CORNER.sdc`` and writes the model from that copy, so that
+the driver of a port, the clock ports' included, stays out of the arcs. The
+same session extracts the wires with the platform's ``rcx_patterns.rules`` as
+``flow/final.tcl`` does, writes the SPEF and reads it back before the model is
+written. The platform has one set of rules for every corner, so both SPEF
+files come from the same extraction. They are not identical, however: 2,043
+of 5.6 million lines differ because the extraction splits a few coupling
+capacitances between node pairs in another order from run to run. The total
+capacitance differs on one net of 113,224, by one part in a million. The
+memories have a typical view only, which serves both corners with a 10%
+derate, so every figure of the models that passes through a memory is an
+estimate.
+
+The mode constraints are written from a session with both corners loaded and
+the wires extracted, after ``::clock_tree_built`` is set. Their port delays
+therefore name the reference register that ``at_mean_arrival`` chose
+(``u_feed.lane_avg[155]$_DFFE_PP_/CLK`` for ``clk_core`` and
+``u_regs.g_thr[6].word[29]$_SDFF_PP0_/CLK`` for ``clk_fabric`` on R4). A
+top that times the block by its model must turn these into numbers with the
+register's clock arrival at each corner, as the check below does.
+
+.. list-table:: Run times, 4 threads, from ``views/logs/times.txt``
+   :header-rows: 1
+
+   * - session
+     - R4 (s)
+     - eco1 (s)
+   * - abstract
+     - 3
+     - 3
+   * - model and SPEF, SS
+     - 17
+     - 18
+   * - model and SPEF, FF
+     - 20
+     - 17
+   * - constraints, func
+     - 13
+     - 11
+   * - constraints, shift
+     - 12
+     - 11
+   * - check, flat and wrapper at SS
+     - 7 and 1
+     - 7 and 1
+   * - check, flat and wrapper at FF
+     - 6 and 0
+     - 7 and 0
+
+``make views`` took 69 s on R4 in all, with the copies and checksums, and
+``make views-check`` 18 s. The machine was shared with other runs, and a
+later remake of the two models took 27 s each.
+
+Read-back check
+---------------
+
+``make views-check`` (``views-check-eco1`` for a revision) times the block
+twice at each corner in the functional mode, setup at SS and hold at FF. The
+flat session (``flow/views_flat.tcl``) reads the final database, the corner's
+SPEF and ``constraints/func.sdc`` as it stands, and records the worst slack
+from each input and to each output. It records them once more with clock
+reconvergence pessimism removal switched off. The wrapper session
+(``flow/views_wrapper.tcl``) reads the block only by its model and abstract,
+beside the corner's cell libraries for the driving cells, with a top module
+that passes every port straight to the block, written by
+``scripts/view_wrapper.py`` from the netlist view. Its constraints are the
+flat session's, as ``write_sdc`` gives them, on the top's ports of the same
+names, so each input keeps the SDC's driving cell and each output its load.
+Each reference register is replaced by its clock arrival in the flat session
+(late for input setup and output hold, early for input hold and output setup),
+and the cell derates on the memories are left out. The global 5% derate
+applies to the model's delay arcs too. ``scripts/view_compare.py`` then
+compares each port and fails when a port differs by more than
+``VIEWS_TOLERANCE`` (5 ps), or is timed on one side only.
+
+The views' slack is compared with the flat one without reconvergence credit.
+A port delay counts from a register inside the block, so the flat output
+checks get credit for the clock path that the launching register shares with
+that register. A timing model has no such path, so the views read those
+outputs up to 33.65 ps worse at SS (``scan_out[14]``) and 22.70 ps worse at FF.
+
+.. list-table:: Views' slack less the flat slack without credit, R4
+   :header-rows: 1
+
+   * - corner, check
+     - ports compared
+     - inputs, range (ps)
+     - outputs, range (ps)
+     - within 1 ps
+     - beyond 5 ps
+   * - SS, setup
+     - 460
+     - -5.56 to +0.46
+     - -0.77 to +0.38
+     - 406
+     - 3
+   * - FF, hold
+     - 458
+     - -0.31 to +6.17
+     - -7.62 to +0.16
+     - 402
+     - 11
+
+The ranges leave out the two reset inputs, which are compared at SS only and
+counted in the last column. Revision eco1 gave the same ranges within 0.04 ps
+and the same ports beyond 5 ps. At SS 33 inputs and one output have no timed
+path on either side, and at FF 35 inputs: the two test controls under case
+analysis, the unused address, size and transfer-type bits,
+``dmd_ctrl_data[63:39]`` and the output ``ahb_hresp``, which is tied low, and
+at FF the resets, whose hold is a false path. The two clock ports are not
+compared. From ``build/sre/views/check/compare_slow.rpt``::
+
+    views less flat, least -5.56 ps at dmd_slot_num[2], most 243.17 ps at rst_core_n
+    reconvergence credit of the flat timing, most 33.65 ps at scan_out[14]
+    tolerance 5.00 ps: 3 ports beyond it or timed on one side only
+
+    port                     dir          flat      views difference     credit  result
+    rst_core_n               input      589.30     832.47     243.17       0.00  miss
+    rst_fabric_n             input      736.80     892.37     155.57       0.00  miss
+    dmd_slot_num[2]          input      145.27     139.71      -5.56       0.00  miss
+    mac_res_valid            output     127.89     115.73      -0.59      11.57  agrees
+
+The check fails at both corners. The misses have three causes.
+
+- Reset inputs. The model turns each reset input into a setup arc against
+  its clock pin, whose value is the wire delay less the block's clock latency
+  (-32 ps at the smallest slew for ``rst_core_n`` at SS). The constraints bound
+  the reset wire by ``set_max_delay -ignore_clock_latency``, which adds no
+  latency at the clock pin, so the latency is taken off but never added back.
+  The views read 243 ps (``rst_core_n``) and 156 ps (``rst_fabric_n``) too much
+  slack. A top that bounds the resets in that way must take the block's clock
+  latency off the bound.
+- Long port wires at inputs. The model gives each input its whole net as one
+  pin capacitance, so the top's driver sees the wire as a lumped load where the
+  flat timing sees its resistance as well. On ``dmd_slot_num[2]`` the driving
+  cell's delay is 51.78 ps in the wrapper against 46.15 ps in the flat block,
+  which is the whole difference. 55 of the 400 input pins have more than
+  10 fF (27 of ``ahb_hwdata``, 16 of ``dmd_slot_num``, 6 of ``ahb_haddr`` and
+  six others). They read up to 5.6 ps less setup slack and up to 6.2 ps more
+  hold slack than the flat block. The hold side is optimistic, so the top
+  should keep 6 ps of hold margin on these inputs.
+- Three read-data outputs at FF (``ahb_hrdata[15]``, ``[31]`` and ``[14]``).
+  The views read 7.62, 5.75 and 3.03 ps less hold slack. The model's early
+  rise arc to ``ahb_hrdata[15]`` is 12 ps faster than any path to that port in
+  the flat block, unconstrained ones included. The worst paths of all three
+  start at threshold registers behind their clock gates
+  (``u_regs.g_thr[N].u_gate``), but six other outputs whose worst paths start
+  there agree within 0.4 ps. The cause was not found. The error is on the
+  safe side.
+
+Before the wrapper took this form, two others were tried at SS. The first
+drove each input through a ``BUFx2_ASAP7_75t_L`` instance and kept the derate
+off the model. An instance adds the cell's delay at no load, which
+``set_driving_cell`` does not, so the instances were replaced by the SDC's
+own driving cells. The outputs then read up to 40 ps too much slack, because
+the model's delay arcs are written without the derates (a model written with
+the derates removed from the constraints has the same delay tables), while
+its setup and hold arcs include them. With the global derate on the model,
+the outputs agree within 0.8 ps.
+
+.. list-table:: Wrapper forms at SS, setup, views less flat without credit
+   :header-rows: 1
+
+   * - wrapper
+     - inputs (ps)
+     - outputs (ps)
+     - resets (ps)
+   * - buffer instances, no derate on the model
+     - down to -6.90
+     - up to +25.94
+     - +229.10, +141.50
+   * - SDC driving cells, no derate on the model
+     - down to -5.56
+     - +14.39 to +40.01
+     - +243.17, +155.57
+   * - SDC driving cells, derate on the model (kept)
+     - -5.56 to +0.46
+     - -0.77 to +0.38
+     - +243.17, +155.57
+
+The comparison was seen to fail on a bad input. In a copy of
+``wrapper_slow.sdc`` the load on ``mac_res_valid`` was raised from 8 to 40 fF
+and the wrapper session run again. The port then read 27.83 ps against 116.32
+ps in the flat block without credit, a difference of -88.49 ps, the misses
+rose from 3 to 4 and the script exited with 1. It also exits with 1 on an
+unreadable slack, a port listed twice, port lists that differ and files of
+different checks.
+
+Not checked
+-----------
+
+Setup at FF, hold at SS and the shift mode were not compared, nor the
+models' pulse-width, minimum-period, transition and capacitance limits. The
+abstract was read by the wrapper session but not compared with the layout's
+pins or obstructions. The copies of the GDS and the netlist were found equal
+to their sources byte for byte. The model sessions warn that
+``write_timing_model`` leaves out the exceptions with ``-to`` (LPN-0006),
+which are the clock-crossing bounds and false paths. No port showed a
+difference from them.
