@@ -332,6 +332,16 @@ next leaf is clocked late; a link inside a leaf needs none. The chains are
 then cut to equal lengths. Clock gates use the kit's ICG cell, whose test
 enable is held by ``scan_en`` or ``test_mode``.
 
+Netlist freeze
+--------------
+
+The netlist is frozen at commit ``eac40bf``. Its routed database is
+``build/sre/final.odb`` (layout R4), which ``make final`` rebuilds from that
+commit, and which the whole sign-off run S5 passed with the lock compared.
+Both functional changes start from this database. From the freeze on, a
+change to the base needs a reason from a report, a review or a failing test,
+and both changed revisions are then rebuilt and signed off again.
+
 Readiness for functional changes
 --------------------------------
 

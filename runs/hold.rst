@@ -1,5 +1,5 @@
-Hold buffers of R3
-==================
+Hold buffers
+============
 
 The routed layout R3 (``build/sre/final.odb``, built from the flow of commit
 ``eb234e7``) holds 11,176 hold buffers, the instances named ``hold<N>`` that
@@ -338,3 +338,83 @@ The estimate leaves out resizing and load changes. Clock arrivals are taken
 midway between early and late. The memory figures rest on the memories'
 typical-only models. Neither proposed change was tried, and no setup slack was
 measured.
+
+After the change: layout R4
+---------------------------
+
+Both changes of the previous section were made (commit ``282c74d``). The
+chains are now stitched after the clock tree is built, the flops of each
+leaf one after another, in vertical stripes of leaves cut to equal lengths
+(``flow/scan_stitch.tcl``). Each memory's clock buffer is fed two levels up
+the tree from its nearest leaf buffer (``MEMORY_CLOCK_LEAD = 2``), so the
+memories are clocked ahead of the registers. One level was tried as well,
+on the same placement: it left 6,158 hold buffers and clocked one memory
+11.9 ps after the latest register at FF. Two levels left 4,570, and the
+memory clock pins arrive 17.8 to 41.8 ps before the registers' mean at SS
+and 1.4 to 23.8 ps at FF. The setup paths into the memories had at least
+128 ps of slack at the tree stage, and the read paths gain the same time.
+The repairs also keep 60 ps of setup on the map merge (``paths.rst``).
+
+The figures are ``build/sre/reports/final_hold_buffers.rpt`` of R4 (flow
+extraction) and sign-off runs S3 (R3) and S5 (R4, commit ``eac40bf``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R3, S3
+     - R4, S5
+   * - hold buffers on scan inputs
+     - 5,688
+     - 535
+   * - hold buffers on memory inputs
+     - 3,074
+     - 727
+   * - hold buffers on register data pins
+     - 2,340
+     - 3,267
+   * - other hold buffers
+     - 74
+     - 81
+   * - hold buffers in all
+     - 11,176 (917.5 um2)
+     - 4,610 (380.0 um2)
+   * - shift links between leaves
+     - 8,107
+     - 939
+   * - placed cells (sign-off)
+     - 118,466
+     - 111,927
+   * - standard-cell area (sign-off)
+     - 18,205 um2
+     - 17,681 um2
+   * - power on the workload (sign-off, estimate)
+     - 203.9 mW
+     - 204.2 mW
+   * - setup WNS, func, SS and FF
+     - +13.9 ps, +201.3 ps
+     - +15.9 ps, +209.8 ps
+   * - setup WNS, shift, SS and FF
+     - +598.5 ps, +701.3 ps
+     - +589.5 ps, +697.0 ps
+   * - hold WNS, func and shift, SS and FF
+     - +17.9 ps, +4.0 ps
+     - +14.7 ps, +6.9 ps
+   * - clk_core mean latency and skew (sign-off's registers)
+     - 253.5 ps, 32.9 ps
+     - 279.3 ps, 46.5 ps
+   * - clk_core insertion and skew over registers, own measure, SS and FF
+     - see below
+     - 311.3 and 203.1 ps, 50.9 and 35.5 ps
+   * - memory clock pins, own measure, SS and FF
+     - see below
+     - 235.2 to 259.3 ps, 158.1 to 180.5 ps
+
+On R3 the own measure took registers and memory clock pins together:
+287.8 ps at SS and 197.0 ps at FF, skew 47.9 and 45.0 ps, the latest sink
+a history memory. The register data class grew by 927 buffers, and the
+estimate counts 2,096 of its buffers as needed in no scene. The tree is
+built before the chains are stitched, so it sees no scan nets, and its
+leaves come out later than on R3 (sign-off's mean latency is 25.8 ps
+higher), within the 380 ps limit and with skew within 60 ps. The change is
+kept, since the base closes on it (S5, SIGNOFF PASS).

@@ -138,3 +138,62 @@ own checks.
    record       17 of 17 items passed
    steps        flow, signoff, floorplan, route, scan, reset, equiv-final
    7 passed, 0 failed
+
+Base at netlist freeze: S5
+--------------------------
+
+S5 is ``SIGNOFF_FLAGS=--record make signoff`` in a fresh clone of commit
+``eac40bf`` with an empty build folder, with the lock folder beside the
+checkout, so that ``lock`` compared the project's copy of the limits. The
+flow rebuilt layout R4 to GDS (its DEF and netlist equal those of
+``build/sre`` byte for byte), the sign-off command ran alone for 82
+minutes, and the own checks followed.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 111 of the die's 551 windows; --seed draws others
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 624 of 67681 compare points rest on 20000 random cycles
+   PASS  mutants      2 of 2 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   steps        flow, signoff, floorplan, route, scan, reset, equiv-final
+   7 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S5
+   * - setup slack, func, SS and FF
+     - +15.9 ps, +209.8 ps
+   * - setup slack, shift, SS and FF
+     - +589.5 ps, +697.0 ps
+   * - hold slack, func and shift, SS and FF
+     - +14.7 ps, +6.9 ps
+   * - clk_core mean latency and skew
+     - 279.3 ps, 46.5 ps
+   * - port skew
+     - 24.4 ps
+   * - placed cells, standard-cell area
+     - 111,927, 17,681 um2
+   * - power (workload)
+     - 204.2 mW, of which 171.3 mW in the memories
+   * - static drop
+     - 2.10% VDD (14.7 mV), 2.14% VSS (15.0 mV), at map bank 5
+   * - DRC markers beyond the stock classes
+     - 0 (111 of 551 windows drawn)
+   * - mutants caught
+     - 96.7% of 30, 90.0% of 20 in control logic
+   * - coverage
+     - 99.4% lines, 98.7% branches
+
+``runs/signoff.csv`` is the file that S5 wrote. The three surviving mutants
+are those of ``tb/README.rst``: two proved equivalent in ``tests/mutants``
+and the crossbar pointer of bank 1, which the assertion ``granted`` reports
+in three runs but which the mutant check simulates without assertions.
+The power and drop figures rest on the specified memory power and the
+memories' typical-only Liberty, so they are estimates.

@@ -8,83 +8,106 @@ until at least 20% of the candidates survive, and returns the best 64. It is
 one flat ASAP7 partition with 24 SRAM macros, clocked at 1228.8 MHz, with
 AHB-Lite registers on a 250 MHz fabric clock.
 
-![placed layout](doc/images/placed.png)
+![routed layout R4, cells by unit](doc/images/routed.png)
 
-The picture is the placed design of run P5 (`runs/placement.rst`): the
-reservation table along the south edge, the RSSI history along the north
-edge, the margin map across the middle, and the sorter, threshold unit and
-sequencer in the east.
+The picture is the signed-off routed layout R4 (commit `eac40bf`), drawn from
+its final DEF by `flow/routed_image.py`: cells coloured by unit, memories
+with their bank names, pins by interface. The reservation table runs along
+the south edge, the RSSI history along the north edge and the margin map in
+four pairs across the middle, inside the intake; evaluation and the RSSI
+average lie east of the map, and the sorter, threshold unit, sequencer and
+registers in the east. `runs/images/routing.png` shows the wiring use over
+the die.
 
 ## Status
 
-The base revision is **signed off**: the whole sign-off run S3 on layout R3
-(commit `25eadd0`) ended with SIGNOFF PASS (28 checks passed; lock, frozen,
-antenna, rebuilt, levels and record not applicable), and the project's own
-checks and simulations pass on the same layout. `make signoff` from a clean
-checkout of commit `df5e3cc` rebuilt that layout and gave SIGNOFF PASS again
-(S4, record included), with all own checks passing. `runs/signoff.rst` keeps the
-record, and `runs/signoff.csv` the figures that later runs are held to. The
-two functional changes after netlist freeze are not made yet. The testbench
-gained checks after S3 (commit `12385de`); lock, design, bench, coverage and
-mutants passed again on it, and no whole run was made after that.
+The base revision is **signed off** and its netlist is frozen. The whole
+sign-off run S5, `make signoff` from a clean checkout of commit `eac40bf`
+with the lock beside it and `--record`, ended with SIGNOFF PASS (29 checks
+passed, lock among them; frozen, antenna, rebuilt, levels and record not
+applicable), and all seven steps of `make signoff` passed, the own checks
+and simulations included (`runs/signoff.rst`). The two functional changes
+after netlist freeze are specified, reviewed and tested on RTL, but their
+layout stages are not finished and they are not signed off.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| selection pass, measured workload | at most 3,072 cycles | 2,896 cycles | S3 bench, LANES 4 |
-| selection pass, 4-subchannel pool | at most 3,072 cycles | 2,120 cycles | S3 bench |
-| coverage | 90% lines and branches | 99.4% lines, 98.7% branches | S3 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | `make function` at `12385de` |
-| size | about 80,000 cells | 99,402 cells after synthesis | S3 |
-| outline | 1.5:1 from 56% utilization | die 282.096 x 187.92 um, frozen | R3 |
-| core clock, setup at SS | 813.8 ps | +13.9 ps | S3 |
-| hold at SS and FF | 8 ps uncertainty | +17.9 ps and +4.0 ps | S3 |
-| clk_core insertion, own measure with memories | at most 380 ps | 287.8 ps SS, 197.0 ps FF | R3 |
-| clk_core skew, own measure with memories | at most 60 ps | 47.9 ps SS, 45.0 ps FF | R3 |
-| clk_core latency and skew, sign-off's registers | | 253.5 ps mean, 32.9 ps | S3 |
-| SLVT share | at most 25% of cells | 4.6% | R3 |
-| static IR drop | at most 2.5% per rail | 2.10% VDD, 2.14% VSS (estimate) | S3 |
-| DRC and LVS | no class beyond a stock block's | 0 markers beyond stock, LVS clean | S3 |
-| router violations | none | 0 | S3 |
-| equivalence with the RTL | proved | synthesized, placed and final netlists | S3, `make equiv` |
-| scan chains | 16, shift through every chain | 16 of 16 shift back | R3, `make scan-sim` |
-| outputs after reset from unknown state | none unknown | 22 of 22 checks | R3, `make reset-sim` |
+| selection pass, measured workload | at most 3,072 cycles | 2,896 cycles | S5 bench, LANES 4 |
+| selection pass, 4-subchannel pool | at most 3,072 cycles | 2,120 cycles | S5 bench |
+| coverage | 90% lines and branches | 99.4% lines, 98.7% branches | S5 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | S5 |
+| size | about 80,000 cells | 99,402 cells after synthesis | S5 |
+| outline | 1.5:1 from 56% utilization, at most 53,012 um2 | die 282.096 x 187.92 um, 53,011 um2 | S5 |
+| core clock, setup at SS | 813.8 ps | +15.9 ps (func), +589.5 ps (shift) | S5 |
+| hold at SS and FF | 8 ps uncertainty | +14.7 ps and +6.9 ps (both modes) | S5 |
+| clk_core latency and skew, sign-off's registers | at most 380 ps, 60 ps | 279.3 ps mean, 46.5 ps | S5 |
+| clk_core insertion and skew over registers, own measure | at most 380 ps, 60 ps | 311.3 ps SS, 203.1 ps FF; 50.9 ps, 35.5 ps | R4 |
+| memory clock pins, own measure | no later than the latest register, at most 60 ps before the earliest | 235.2 to 259.3 ps SS, 158.1 to 180.5 ps FF | R4 |
+| SLVT share | at most 25% of cells | 6.7% | R4 |
+| static IR drop | at most 2.5% per rail | 2.10% VDD, 2.14% VSS (estimate) | S5 |
+| DRC | no class beyond a stock block's | 0 markers beyond stock, on the 111 of the die's 551 windows that the command drew | S5 |
+| LVS | clean | clean; metal and vias traced to the cells' pins, since the kit has no LVS deck | S5 |
+| router violations | none | 0 | S5 |
+| equivalence with the RTL | proved | synthesized and final netlists proved; in `rtl` 624 of 67,681 compare points rest on 20,000 random cycles | S5, `make equiv` |
+| scan chains | 16, shift through every chain | 16 of 16 shift back | S5 steps, `make scan-sim` |
+| outputs after reset from unknown state | none unknown | every output known, ID and CONFIG read back | S5 steps, `make reset-sim` |
+| map merge margin for the first change | at least 60 ps (design review) | 89.8 to 109.6 ps by bank | S5 (`runs/paths.rst`) |
 
-The figures come from layout R3, built from commit `e59c673` and unchanged
-since, with sign-off runs S2 and S3 (commit `25eadd0`, the same figures), and
-the runs named in `runs/`, which keeps the table of runs and a record of each.
-Power and IR drop are estimates, since the memories' power is the specified
-3.0 and 1.8 mW and their Liberty.
+S5 ran on layout R4, which the flow of commit `eac40bf` builds (R4 itself
+was first built in `build/sre` from commit `a6ce538`, with the same DEF and
+netlist). The own measure and the SLVT share come from R4's final reports.
+Power is 204.2 mW on the workload, 171.3 mW of it in the memories; power and
+IR drop are estimates, since the memories' power is the specified 3.0 and
+1.8 mW and their Liberty is typical only.
 
-### RTL freeze
+### Netlist freeze
 
-The RTL is frozen. At freeze the synthesized netlist has 99,426 cells with
-14,781 um2 of cells and 13,483 um2 of memories, and the outline is the 1.5:1
-die that 56% utilization gives: die 282.096 x 187.92 um (53,011 um2), core
-277.776 x 183.60 um (51,000 um2). `doc/plan.rst` derives it. A later RTL
-change needs a reason from a report, a review or a failing test.
+The netlist is frozen at commit `eac40bf`, and its routed database
+`build/sre/final.odb` (layout R4, rebuilt by `make final`) is the start of
+both functional changes. A later change to the base needs a reason from a
+report, a review or a failing test, and both changed revisions are then
+rebuilt and signed off again. The RTL was frozen before (`doc/plan.rst`);
+the outline is the 1.5:1 die that 56% utilization gives, die 282.096 x
+187.92 um, core 277.776 x 183.60 um.
 
 ### Closed
 
 - Specification of ports, registers and pass rules (`doc/interface.rst`),
-  the plan (`doc/plan.rst`) and the review table (`doc/design_review.rst`).
+  the plan (`doc/plan.rst`) and the review tables (`doc/design_review.rst`).
 - Reference model (`model/`) with unit tests, and generated test cases
   (`tests/cases/`).
 - Full RTL at LANES 4, chosen by the rule in `runs/lanes.rst`, and frozen.
 - Self-checking testbench (`tb/`), gate-level scan shift and four-state
   reset testbenches (`tb/gate/`).
 - Constraints for `func` and `shift`, synthesis, floorplan, scan flops and
-  chains, taps, supply grid, placement with spare-gate islands, clock tree,
-  routing, fill and GDS.
-- The whole sign-off of the base revision (S3, SIGNOFF PASS), IR drop
-  included after the grid change of `runs/ir.rst`.
+  chains along the clock tree, taps, supply grid, placement with spare-gate
+  islands, clock tree with the memories clocked ahead, routing, fill and GDS.
+- Hold buffers cut from 11,176 to 4,610 (`runs/hold.rst`), with the map
+  merge margin kept for the first change (`runs/paths.rst`).
+- The whole sign-off of the base at netlist freeze (S5, SIGNOFF PASS).
+- Both functional changes specified (`doc/interface.rst`, Revisions),
+  reviewed (`doc/design_review.rst`), patched (`eco/`) and tested: each
+  revision's testbench passes its 12 runs on the patched RTL and fails on
+  the base RTL.
+- Hand-off views (`make views`) and the integration note
+  (`doc/integration.rst`).
 
 ### Open
 
-- The two functional changes after netlist freeze.
-- One surviving mutant, the crossbar pointer of map bank 1, which changes
-  only the update order that the specification leaves free; two more that
-  the command lists are proved equivalent in `tests/mutants` (`tb/README.rst`).
-- About 11,000 hold buffers, mostly on scan shift paths and memory inputs.
+- The layout stages of the two functional changes (`flow/eco1.tcl`,
+  `flow/eco2.tcl`), their equivalence with the patched RTL, their sign-off
+  and the release run of all three revisions.
+- The read-back of the views (`make views-check`) fails: 3 ports at SS and
+  11 at FF differ from the flat timing by more than 5 ps, from the resets'
+  latency-free bound, long input nets lumped into the model's pin
+  capacitance and three AHB read-data outputs (`runs/views.rst`).
+- The crossbar pointer mutant of map bank 1 survives the mutant check,
+  which simulates without assertions; the assertion `granted` reports it in
+  three runs (`tb/README.rst`). Two more survivors are proved equivalent in
+  `tests/mutants`.
+- The testbench's 12 runs take 37 to 45 s in Verilator, against sign-off's
+  guide of 40 s.
+- The IR margin is 0.36 points, worst at map bank 5's register file.
 
 ## Using it
 
@@ -97,6 +120,9 @@ change needs a reason from a report, a review or a failing test.
 | `make equiv` | equivalence of the synthesized netlist, or of `NETLIST=`, with the RTL |
 | `make signoff` | flow to GDS, the whole sign-off run and the own checks (outside CI; run it alone) |
 | `make scan-sim`, `make reset-sim` | gate-level scan shift and four-state reset simulations of the final netlist |
+| `make views`, `make views-check` | hand-off views under `build/sre/views/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode) and their read-back |
+| `make eco1`, `make eco2` | a functional change on the frozen base's routed database, into `build/sre_eco1/` or `build/sre_eco2/` |
+| `make eco1-bench`, `make eco2-bench` | a revision's testbench runs in sign-off, on the patched copy of the design |
 | `make bench-sim` | the testbench runs of the sign-off configuration in the simulator |
 | `make cases` | writes `tests/cases/*.hex` again from the model |
 
@@ -126,4 +152,5 @@ runs `make check`.
 | `signoff/` | sign-off configuration and the specification's limits |
 | `scripts/` | test command and own checks |
 | `runs/` | table of runs and their records |
-| `doc/` | plan, interface, units, design review |
+| `doc/` | plan, interface, units, design review, integration note |
+| `eco/` | patches of the two functional changes and their make targets |
