@@ -391,84 +391,95 @@ forwards and the read. No register is added or removed, and the address
 compares, the crossbar and the evaluation stay as they are. Only the select of
 the three priority bits changes, from ``touched and greater`` to
 ``touched and (greater or (equal and higher))``, where ``higher`` is true when
-the update's priority code is below the stored one. The level bits already
-take the update under ``touched and (greater or equal)``, so the new priority
-select is the old one or'd with ``level select and higher``.
+the update's priority code ``u`` is below the stored one ``s``.
 
-In the routed netlist of layout R3 (``build/sre/final.v``) each of the 32
-merges ends in five AO32 gates for the level bits, which share a level-select
-net in 24 of the merges, and in three OA332 gates, each followed by an
-inverter into its ``w_data`` register, for the priority bits. The three OA332
-share one priority-select net of fanout 6, driven by an inverter in 28 merges,
-by a NOR2 in 3 and by an AO21 in 1. The level compare is spread over complex
-gates (AO221, OA332, OA331) and stays as it is. Two terms are missing. The
-stored priority bits exist as no net, because synthesis folded one of the
-four read terms (one half of the register file's output with its select) into
-the final OA332, and there is no priority compare. The update's priority comes
-from ``m_entry[2:0]``, whose registers give the inverted bits that the
-compare below takes.
+In the routed netlist of layout R4 (``build/sre/final.v``) each merge ends in
+five AO32 gates for the level bits and in three OA332 gates, each followed by
+an inverter into its ``w_data`` register, for the priority bits. Each priority
+bit is written as ``(not S and s) or (u and not T)``. The keep select ``S``
+(fanout 6) is ``touched and greater`` or clearing, and comes from an inverter
+after an OA331 in 28 merges, from a NOR2 in 3 and from an AO21 in 1. The take
+select ``T`` (fanout 3) is the inverse of ``touched and greater``, or
+clearing, and comes from an AO221 in 30 merges, from an AO21 in 1 and from a
+NAND2 in 1. Both selects have to change, since a change of ``S`` alone drops
+the stored bits without taking the update's. The stored priority bits exist as
+no net, because synthesis folded one of the four read terms (one half of the
+register file's output with its select) into the final OA332, and there is no
+priority compare.
 
-Each merge gets:
+Both selects take one term of the level compare that, held low under the level
+select (high where it enters a NAND2), makes both read the update's level as
+greater. It is the input that both AND terms of the AO221 share, an input of
+the AO21's AND term, or the input of the NAND2 other than the level select,
+and the keep select's gate in front of its driver (the OA331, the AND3 before
+the NOR2, or the AO21 itself) takes the same net. Held so while ``higher`` is
+true, that term turns the compare of both selects into ``greater or (equal and
+higher)``, so one gate a merge changes both: an AND2 of the term and ``not
+higher``, or an OR2 with ``higher`` where the term enters the NAND2. The
+gate's output takes over the term's pins on those select gates only, and the
+term's other loads, the level select's gate among them, keep it. Each merge
+also gets:
 
-* the stored priority bit ``s`` of each of the three bits, an OAI21 of nets
-  that the final OA332 already takes: the inverted select and the inverted
-  read bit of the folded term, and the gate that holds the other three terms;
-* the compare of the update's code ``u`` with ``s``, from the lowest bit up:
-  ``AND2(not u0, s0)``, then ``MAJ(not u1, s1, ...)`` and
-  ``MAJ(not u2, s2, ...)``, which gives ``higher``;
-* ``NAND2(level select, higher)`` as one more term of the priority select's
-  driver: an inverter becomes a NAND2 of its input and that term, a NOR2 an
-  OAI21 and the AO21 an AO221.
+* the compare from the lowest bit up, with ``s`` rebuilt from the nets that
+  the final OA332 already takes in its two keep groups (a single net, and the
+  select of the high half with the inverted read bit): an O2A1O1I for
+  ``s0 and not u0``, an OAI21 for each of ``s1`` and ``s2``, then
+  ``MAJ(not u1, s1, ...)`` and ``MAJI(not u2, s2, ...)``, which gives
+  ``not higher`` (a MAJ for ``higher`` where the NAND2 needs it);
+* ``u0`` from the input of the inverter that drives ``not u0`` to the final
+  gates. In banks 4 to 7 the ``m_entry[0]`` register drives them directly, so
+  an inverter of the nearest spare island gives ``u0`` to the bank's four
+  merges.
 
-.. list-table:: Cells to add for revision eco1 (estimate)
+The select of the register file's high half goes to all twelve stored-bit
+gates of a bank, and its tree starts the merge path in several banks. In a
+trial on the placement's parasitics without a buffer, the merge path of banks
+2, 6 and 7 kept 25, 55 and 21 ps less than with one, so each bank's new gates
+take that select through a BUFx4 of their own.
+
+.. list-table:: Cells added for revision eco1
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - function
      - kind
      - per merge
-     - 32 merges
-   * - stored priority bits
+     - in all
+   * - stored bit 0 and compare
+     - O2A1O1I
+     - 1
+     - 32
+   * - stored bits 1 and 2
      - OAI21
-     - 3
-     - 96
-   * - priority compare
-     - AND2, MAJ
-     - 1, 2
-     - 32, 64
-   * - priority select
-     - NAND2, and a driver with one more input
      - 2
      - 64
-   * - total
+   * - priority compare
+     - MAJ, MAJI
+     - 2
+     - 64
+   * - forced level term
+     - AND2 (OR2 once)
+     - 1
+     - 32
+   * - select of the high half
+     - BUFx4
      -
      - 8
-     - 256
+   * - total
+     -
+     - 6
+     - 200
 
-Of the 256 cells, 32 take the place of the select's driver, which is removed.
-The function moves no cell and adds no flop, so 44 of the 300 cells remain for
-timing repair. The spare islands ``spare_map0`` to ``spare_map7`` hold 10
-NAND2, NOR2, XNOR2, AOI21 and INV each, and none of OAI21, AND2 or MAJ. In
-their kinds the compare of one merge takes 8 gates (3 NAND2, 2 NOR2, 2 AOI21
-and an INV), so one island serves the compares of at most three merges. In R3
-the merge logic of banks 3, 5 and 7 lies about 15 um from its own island, that
-of banks 0 and 1 15 to 18 um from ``spare_map4`` or ``spare_map3``, and that of
-banks 2, 4 and 6 35 to 40 um from the nearest island. Islands 3, 4, 5 and 7
-can therefore take the compares of up to 12 merges, which saves 36 new cells.
-The select gates stay new cells beside the select's driver, since they lie on
-the late part of the path.
-
-The compare starts from the same stored terms as the level compare. From new
-cells it is four gates deep (OAI21, AND2 and two MAJ) beside a level compare
-of about six, so only the select gains delay, a NAND2 after the level select
-with a NAND2 in place of an inverter, about one gate delay on the worst merge
-path of each bank. From spare gates the compare is five deep and 15 um or more
-away, so an island takes it only where the path keeps its slack. The design
-review kept 60 ps for it (R4). The routed base has 42.3 to 62.7 ps on this
-path in sign-off run S3, by bank (``runs/paths.rst``), so that only bank 6
-keeps 60 ps before the change. The stage has to win back the select's delay on
-the merge path, for example by sizing the gates of the level compare, within
-the cell limit, and reports the merge path's slack in every bank.
+No cell is removed, resized or moved and no flop is added, so the change
+counts 200 of the 300 cells. Four spare inverters (``spare_map4`` to
+``spare_map7``) are used in place. The other kinds of the islands (NAND2,
+NOR2, XNOR2, AOI21) would take three or more gates for each MAJ or
+O2A1O1I, 10 to 40 um from the merges, so they are not used. The
+compare runs beside the level compare and meets the selects only through the
+forced term, while the term's pins taken off the level compare leave it less
+loaded. The merge path keeps 77.3 to 102.8 ps of setup slack by bank in the
+flow's own timing of the changed layout, against 69.2 to 93.2 ps in the base
+(``runs/eco1.rst``).
 
 Revision eco2: short-pass interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -477,34 +488,46 @@ The change stays inside the register block ``u_regs`` on ``clk_fabric``, one
 copy. It adds two flops, ``u_regs.short_status`` (``IRQ_STATUS[1]``) and
 ``u_regs.short_enable`` (``IRQ_ENABLE[1]``), both cleared by the synchronized
 fabric reset as a synchronous input, like ``irq_status`` and ``irq_enable``
-beside them. The short flag ``u_cfg.stat_short`` is sampled only in the cycle
-of the capture (the rising edge of the synchronized done), the same qualified
-crossing that ``last_short`` uses, so the change adds no crossing.
+beside them.
 
-The routed netlist of the frozen base (``build/sre/final.v``) already has every
-input term.
+The short flag ``u_cfg.stat_short`` comes from ``clk_core`` and is sampled
+only in the cycle of the capture (the rising edge of the synchronized done).
+``short_status`` is therefore a new endpoint of the qualified crossing of the
+pass summary. It samples the flag through its own gates on the ungated fabric
+leaf, while ``last_short`` samples it on the clock that the capture gates.
+Both are qualified by the same synchronized done, and the path is bounded by
+the crossing's maximum delay of one core period. The base structure is not
+mirrored, because on the gated clock the write that clears the bit would have
+no clock edge, and a set from ``last_short`` would come one fabric cycle after
+the capture, which is not the revision's RTL.
+
+The stage finds every term by query in the routed base (layout R4,
+``build/sre/final.odb``), from the interrupt registers, and stops if a gate
+is not of the kind listed here.
 
 .. list-table:: Terms of the base netlist that the change uses
    :header-rows: 1
-   :widths: 45 55
+   :widths: 40 60
 
    * - term
      - in the base netlist
    * - capture or fabric reset
-     - second input of the OA21 before ``irq_status``
+     - the A2 input of the OA21 before ``irq_status``, an AO21 of
+       ``done_seen`` and the synchronized done
+   * - reset and its inverse
+     - the B input of that OA21, and the B input of that AO21
+   * - write strobe and address decode of ``IRQ_STATUS``
+     - the A2 input (an AOI21) and the A3 input (an AND3) of the AO32 in the
+       hold term of ``irq_status``
+   * - write of ``IRQ_ENABLE`` and its address decode
+     - the B3 input of the AO33 before ``irq_enable``, an AND2 whose A input
+       is the decode and whose B input is the write strobe
    * - ``stat_short`` and not reset
      - the NOR2 that feeds ``last_short``
-   * - write strobe and address decode of ``IRQ_STATUS``
-     - the AOI21 and AND3 in the clear term of ``irq_status``
-   * - write strobe of ``IRQ_ENABLE`` and its inverse
-     - the AND2 and INV before ``irq_enable``
-   * - ``ahb_hwdata[1]`` inverted
-     - the input inverter of that port
-   * - no read in the data phase
-     - the OR2 of ``dp_write`` and not ``dp_valid``, which clears the last
-       AOI21 of ``ahb_hrdata[1]``
-   * - reset and its inverse
-     - the buffers of ``u_fabric_reset.rst_n``
+   * - ``ahb_hwdata[1]``
+     - the net after the port's pair of inverters
+   * - not a read in the data phase
+     - the B input of the AOI21 before the output buffer of ``ahb_hrdata[1]``
 
 The new logic works from the flops' QN outputs, since the scan flop has no Q:
 
@@ -515,10 +538,10 @@ The new logic works from the flops' QN outputs, since the scan flop has no Q:
 * ``irq`` gains ``short_status and short_enable and not reset`` as an OR term
   before its output buffer;
 * ``ahb_hrdata[1]`` gains the two bits under the address decodes of
-  ``IRQ_STATUS`` and ``IRQ_ENABLE`` that already select bit 0, and under the
-  read qualifier, as an OR term before its output buffer.
+  ``IRQ_STATUS`` and ``IRQ_ENABLE`` and under the read qualifier, as an OR
+  term before its output buffer.
 
-.. list-table:: Cells to add (estimate)
+.. list-table:: Cells of the change
    :header-rows: 1
    :widths: 36 10 10 10 10 12
 
@@ -530,14 +553,14 @@ The new logic works from the flops' QN outputs, since the scan flop has no Q:
      - scan flop
    * - ``short_status`` next state
      - 4
-     - 2
      -
-     -
+     - 1
+     - 1
      - 1
    * - ``short_enable`` next state
      -
-     - 4
-     -
+     - 2
+     - 1
      -
      - 1
    * - ``irq``
@@ -547,24 +570,26 @@ The new logic works from the flops' QN outputs, since the scan flop has no Q:
      - 1
      -
    * - ``ahb_hrdata[1]``
-     - 5
-     -
-     -
-     - 4
+     - 2
+     - 1
+     - 1
+     - 3
      -
    * - total
-     - 9
-     - 7
-     - 1
+     - 6
+     - 4
+     - 4
      - 5
      - 2
 
-That is 22 gates and 2 flops, with no cell moved, far inside the 300 cells
-allowed, plus whatever buffers timing repair adds on the 4 ns fabric paths.
-The island ``spare_regs`` beside the register block holds 10 gates of each
-kind (NAND2, NOR2, XNOR2, AOI21, INV), so it can serve every gate, leaving one
-NAND2. The islands hold no flops, so the two scan flops are new cells of the
-kind of their neighbours (``SDFHx1_ASAP7_75t_L``), placed beside ``irq_status``
-on its clock leaf (``clknet_leaf_5_clk_fabric``) and its scan enable net. They
-join the ``clk_fabric`` scan chain 15, whose length goes from 577 to 579
-flops. The clock tree and the other chains do not change.
+The 19 gates are spare gates of the island ``spare_regs``, about 16 um south
+of the interrupt registers, which holds 10 gates of each kind (NAND2, NOR2,
+XNOR2, AOI21, INV). A spare gate is a cell of the base, so only the two flops
+count as added cells, and no cell is moved or resized. The flops are new
+cells of the kind of their neighbours (``SDFHx1_ASAP7_75t_L``), placed beside
+``irq_status`` on its clock leaf (``clknet_leaf_5_clk_fabric``, which goes
+from 3 to 5 sinks) and its scan enable net. In scan chain 15 they follow
+``irq_status``: its QN drives the SI of ``short_status``, whose QN drives the
+SI of ``short_enable``, whose QN drives the SI of ``done_seen``. The chain goes
+from 577 to 579 flops. No clock buffer is added or moved, and the other chains
+do not change. The figures of the built stage are in ``runs/eco2.rst``.

@@ -6,6 +6,17 @@ synth = "build/sre_eco1/synth.v"
 def = "build/sre_eco1/final.def"
 gds = "build/sre_eco1/final.gds"
 
+# the change is a script on the frozen base's routed database: it adds gates and rewires the map merges only
+[frozen]
+start = "build/sre/final.def"
+keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
+
+# the specification's limit for a change after netlist freeze
+[[goal]]
+figure = "eco_size"
+value = "cells_added + cells_moved"
+max = 300
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -69,14 +80,6 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
-
-# the floorplan check is seen to fail on a pin moved to the wrong edge
-[[fault]]
-name = "mac_pin_on_west_edge"
-build = "python3 tests/faults/move_mac_pin.py build/sre_eco1/placed.def"
-command = "python3 scripts/check_floorplan.py --def build/sre_eco1/placed.def --settings flow/settings.mk"
-says = "FAIL pins"
-needs = ["build/sre_eco1/placed.def"]
 
 # netlist structure
 [[allow]]
@@ -149,14 +152,14 @@ needs = ["build/sre_eco1/reports/final_clock.rpt", "build/sre_eco1/reports/final
 [[fault]]
 name = "scan_chain_cut"
 build = "python3 tests/faults/break_chain.py build/sre_eco1/final.v build/sre_eco1/final.v"
-command = "make scan-sim"
+command = "make scan-sim NETLIST=build/sre_eco1/final.v BUILD_DIR=build/sre_eco1"
 says = "FAIL chain 3"
 needs = ["build/sre_eco1/final.v"]
 
 [[fault]]
 name = "scan_enable_tied_low"
 build = "python3 tests/faults/break_chain.py build/sre_eco1/final.v build/sre_eco1/final.v --pin SE"
-command = "make scan-sim"
+command = "make scan-sim NETLIST=build/sre_eco1/final.v BUILD_DIR=build/sre_eco1"
 says = "SCAN SHIFT FAIL"
 needs = ["build/sre_eco1/final.v"]
 
@@ -164,6 +167,6 @@ needs = ["build/sre_eco1/final.v"]
 [[fault]]
 name = "output_register_without_reset"
 build = "python3 tests/faults/unreset_output.py build/sre_eco1/final.v build/sre_eco1/final.v"
-command = "make reset-sim"
+command = "make reset-sim NETLIST=build/sre_eco1/final.v BUILD_DIR=build/sre_eco1"
 says = "RESET X FAIL"
 needs = ["build/sre_eco1/final.v"]

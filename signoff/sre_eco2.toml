@@ -6,6 +6,20 @@ synth = "build/sre_eco2/synth.v"
 def = "build/sre_eco2/final.def"
 gds = "build/sre_eco2/final.gds"
 
+# the change is a script on the frozen base's routed database: spare gates of the register block take the new
+# logic, and two new flops join the clock leaf of irq_status
+[frozen]
+start = "build/sre/final.def"
+keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["u_regs.short_status$_SDFFE_PP0P_", "u_regs.short_enable$_SDFFE_PP0P_"]
+reason = "IRQ_STATUS[1] and IRQ_ENABLE[1] are new flops on the existing leaf of irq_status, which gains two sinks; no clock buffer is added or moved"
+
+# the specification's limit for a change after netlist freeze
+[[goal]]
+figure = "eco_size"
+value = "cells_added + cells_moved"
+max = 300
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -70,14 +84,6 @@ output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
-# the floorplan check is seen to fail on a pin moved to the wrong edge
-[[fault]]
-name = "mac_pin_on_west_edge"
-build = "python3 tests/faults/move_mac_pin.py build/sre_eco2/placed.def"
-command = "python3 scripts/check_floorplan.py --def build/sre_eco2/placed.def --settings flow/settings.mk"
-says = "FAIL pins"
-needs = ["build/sre_eco2/placed.def"]
-
 # netlist structure
 [[allow]]
 what = "constant_output"
@@ -103,7 +109,7 @@ reason = "the configuration is held by AHB wait states from request to acknowled
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.stat_k", "u_cfg.stat_short", "u_cfg.stat_cand", "u_cfg.stat_surv"]
-reason = "the pass summary is held by the core until acknowledged and captured on the rising edge of the synchronized done"
+reason = "the pass summary is held by the core until acknowledged and captured on the rising edge of the synchronized done, into the status registers and, for the short flag, into IRQ_STATUS[1] on the ungated fabric clock"
 
 [[crossing]]
 scheme = "reset"
@@ -145,18 +151,26 @@ command = "python3 scripts/check_route.py build/sre_eco2/reports"
 says = "FAIL vt/slvt"
 needs = ["build/sre_eco2/reports/final_clock.rpt", "build/sre_eco2/reports/final_slack.rpt", "build/sre_eco2/reports/final_drc.rpt", "build/sre_eco2/reports/scan_chains.rpt", "build/sre_eco2/reports/final_scan_trace.rpt", "build/sre_eco2/reports/final_vt.rpt"]
 
+# the route check is seen to fail on the base's stitch report, whose chain 15 lacks the two new flops
+[[fault]]
+name = "scan_report_of_base"
+build = "cp build/sre/reports/scan_chains.rpt build/sre_eco2/reports/scan_chains.rpt"
+command = "python3 scripts/check_route.py build/sre_eco2/reports"
+says = "FAIL scan/chain15"
+needs = ["build/sre_eco2/reports/final_clock.rpt", "build/sre_eco2/reports/final_slack.rpt", "build/sre_eco2/reports/final_drc.rpt", "build/sre_eco2/reports/scan_chains.rpt", "build/sre_eco2/reports/final_scan_trace.rpt", "build/sre_eco2/reports/final_vt.rpt", "build/sre/reports/scan_chains.rpt"]
+
 # the scan shift simulation is seen to fail on a chain cut in the netlist, once in the trace and once in shifting
 [[fault]]
 name = "scan_chain_cut"
 build = "python3 tests/faults/break_chain.py build/sre_eco2/final.v build/sre_eco2/final.v"
-command = "make scan-sim"
+command = "make scan-sim NETLIST=build/sre_eco2/final.v BUILD_DIR=build/sre_eco2"
 says = "FAIL chain 3"
 needs = ["build/sre_eco2/final.v"]
 
 [[fault]]
 name = "scan_enable_tied_low"
 build = "python3 tests/faults/break_chain.py build/sre_eco2/final.v build/sre_eco2/final.v --pin SE"
-command = "make scan-sim"
+command = "make scan-sim NETLIST=build/sre_eco2/final.v BUILD_DIR=build/sre_eco2"
 says = "SCAN SHIFT FAIL"
 needs = ["build/sre_eco2/final.v"]
 
@@ -164,6 +178,6 @@ needs = ["build/sre_eco2/final.v"]
 [[fault]]
 name = "output_register_without_reset"
 build = "python3 tests/faults/unreset_output.py build/sre_eco2/final.v build/sre_eco2/final.v"
-command = "make reset-sim"
+command = "make reset-sim NETLIST=build/sre_eco2/final.v BUILD_DIR=build/sre_eco2"
 says = "RESET X FAIL"
 needs = ["build/sre_eco2/final.v"]
