@@ -1,0 +1,167 @@
+Revision eco2 on layout R4
+==========================
+
+Revision eco2 adds ``IRQ_STATUS[1]`` and ``IRQ_ENABLE[1]``, the short-pass
+interrupt of the interface's section Revisions. The stage ``flow/eco2.tcl``
+ran by ``make eco2`` on the frozen base, layout R4 (``build/sre/final.odb``,
+commit ``eac40bf``), and wrote ``build/sre_eco2``. The stage took 43 s.
+
+Change
+------
+
+The stage finds the terms by query from the interrupt registers of the base,
+as the plan's subsection Revision eco2 lists them, wires the new logic from 19
+spare gates of the island ``spare_regs`` (6 NAND2, 4 NOR2, 4 AOI21, 5 INV),
+and adds the two scan flops ``u_regs.short_status`` and
+``u_regs.short_enable`` beside ``irq_status``, on its clock leaf and scan
+enable net, stitched after it in chain 15. The plan's estimate on R3 was 22
+gates with an inverted copy of ``ahb_hwdata[1]``. On R4 that bit exists near
+the register block only in true form, the inverted net ending at the port's
+first inverter about 65 um to the north, so the clear term of ``short_status``
+and the load term of ``short_enable`` were rewritten with AOI21 gates that
+take the true bit, which saves three gates.
+
+The short flag is sampled on the ungated fabric leaf, a new endpoint of the
+qualified crossing of the pass summary (finding E4 of the design review).
+Mirroring the base, which samples ``last_short`` on the clock that the capture
+gates, was not taken: the clear by a write would have no clock edge there, and
+a set from ``last_short`` one cycle later is not the revision's RTL. The
+sign-off entry for the pass summary keeps ``u_cfg.stat_short`` and its reason
+now names the new endpoint. The crossing check lists
+``u_cfg.stat_short -> u_regs.short_status`` under that entry and passes.
+
+Before the layout, the planned gates were simulated on the cones of the base
+netlist against the revision's RTL equations of the two next states, ``irq``
+and ``ahb_hrdata[1]``, with 20,000 random vectors, and the stage's netlist
+before routing with 5,000 more: no mismatch. Three gates mutated in the
+planned list (a wrong reset polarity, a wrong address decode, an open write
+data input) gave 1,253, 62 and 61 mismatches in 3,000 vectors. That script was
+not added to the project, since ``make eco2-equiv`` is the proof.
+
+.. code-block:: text
+
+   eco2: 19 spare gates used: spare_regs_nand2_0 ... spare_regs_inv_4
+   scan chain 15  clk_fabric   579 flops    4400.5 um between flops    65 links between leaves  ...
+   Placement Analysis: max displacement 2.5 u
+   eco: 37 nets to route again
+   router violations: 0
+   eco size: cells added 2, removed 0, resized 0, moved 0
+   scan trace: 16 of 16 chains reach their own scan output
+
+Results
+-------
+
+The base figures are the flow's own final timing of R4 and sign-off run S5
+(``runs/signoff.rst``). The revision's sign-off figures come from the partial
+run listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - base R4
+     - eco2
+   * - cells added, removed, resized, moved
+     -
+     - 2, 0, 0, 0
+   * - spare gates in use (``spare_regs``)
+     - 0 of 50
+     - 19 of 50
+   * - nets routed again (stage, sign-off ``frozen``)
+     -
+     - 37, 40
+   * - router violations
+     - 0
+     - 0
+   * - flow, setup WNS at SS and FF
+     - +11.0 ps, +198.8 ps
+     - +11.0 ps, +198.8 ps
+   * - flow, hold WNS at SS and FF
+     - +23.6 ps, +5.9 ps
+     - +23.6 ps, +5.9 ps
+   * - sign-off, setup func at SS and FF
+     - +15.9 ps, +209.8 ps
+     - +15.9 ps, +209.6 ps
+   * - sign-off, hold func and shift at SS and FF
+     - +14.7 ps, +6.9 ps
+     - +15.4 ps, +6.7 ps
+   * - ``clk_fabric`` sinks, skew at SS
+     - 583, 4.7 ps
+     - 585, 4.4 ps
+   * - scan chain 15
+     - 577 flops
+     - 579 flops
+
+The new paths keep wide margins in sign-off: the crossing from
+``u_cfg.stat_short`` to ``short_status`` has +612.8 ps against its maximum
+delay of one core period at SS, ``ahb_hrdata[1]`` and ``irq`` +1,435.4 ps and
++1,628.0 ps of output setup, and the new scan links +22.7 ps of hold at FF.
+The worst hold path at FF is still ``mac_req_start[6]`` to
+``u_ctrl.pass_start[6]``, which the change does not touch, at +6.7 ps where S5
+read +6.9 ps. At SS the worst hold path, from the port ``scan_in[14]``, reads
+0.7 ps more than S5's worst. Neither difference was diagnosed.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - check
+     - result
+   * - ``make eco2-equiv``
+     - EQUIVALENT, exit 0, 35 s (42 s when run again last)
+   * - ``scripts/check_route.py build/sre_eco2/reports``
+     - 0 route checks failed, chain 15 579 flops traced and stitched
+   * - ``make scan-sim`` on ``build/sre_eco2/final.v``
+     - SCAN SHIFT PASS, 16 of 16 chains, chain 15 579 flops
+   * - ``make reset-sim`` on ``build/sre_eco2/final.v``
+     - RESET X PASS
+   * - sign-off ``design``, ``bench``, ``frozen``, ``equiv``, ``slack``,
+       ``crossings``, ``structure``
+     - PASS (14, 16, 6, 6, 42, 8 and 7 items)
+   * - sign-off ``placement``, ``goals``
+     - PASS (4 and 3 items), in a second run
+   * - sign-off ``rtl``
+     - PASS (7 items, 921 s), in a third run
+
+The equivalence target was also run on the base netlist against the
+revision's RTL, with its work folder outside the build: NOT-EQUIVALENT, exit
+1. Its line in ``build/sre_eco2/logs/times.txt`` (exit 1, 287 s) is that run.
+The revision's own runs are the lines with exit 0.
+The route check was run on a copy of the reports with the base's stitch
+report in place: ``FAIL scan/chain15: 579 flops traced to
+scan_out[15], 577 stitched on clk_fabric``. That case is now the fault
+``scan_report_of_base`` of ``signoff/sre_eco2.toml``.
+
+The sign-off configuration ``signoff/sre_eco2.toml`` includes only the
+specification's limits, freezes the clock tree, ports, pins, pin order and
+outline of ``build/sre/final.def`` with the two new flops listed as the clock
+tree's only change, and bounds ``cells_added + cells_moved`` at 300. The
+floorplan fault was dropped, since the revision has no placed database of its
+own, and the scan and reset faults now run their simulations on the revision's
+netlist.
+
+Open
+----
+
+The goals check needs the figures of ``bench``, ``frozen`` and ``placement``
+in the same run, so the run above, which left out placement, reported an
+error for ``die_area_um2`` while ``eco_size`` (2, at most 300) and
+``bench_selection_cycles`` passed. A second run with ``--only
+bench,frozen,placement,goals`` passed all four checks: ``goals`` 3 of 3
+(``eco_size`` 2, ``die_area_um2`` 53,011, ``bench_selection_cycles`` 2,896).
+
+The ``rtl`` check is not a full proof: 629 of 67,687 compare points rest on
+20,000 random cycles (S5: 624 of 67,681), in the evaluation sums, the intake's
+squares and powers and the projection dividers, none in the register block.
+
+Not run: a whole sign-off run (``gatesim``, ``faults``, the layout, deck and
+power checks among them), which is left to the full run of all levels.
+
+The stitch report's length of chain 15 (4400.5 um) counts the new flops
+where they were stitched, as the base's stitch report counts the places at
+stitching, before the later placement steps. At the legalized places of the
+new flops the chain is 8.7 um longer.

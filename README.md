@@ -98,9 +98,10 @@ the outline is the 1.5:1 die that 56% utilization gives, die 282.096 x
   `flow/eco2.tcl`) are in progress and unrecorded. Their last runs on R4:
   ECO 1 added 200 cells and moved none, kept the merge path at 77.3 ps and
   0 router violations, and its netlist was proved equal to the patched RTL;
-  ECO 2 added 2 cells with 0 router violations, and its last equivalence
-  run ended with a difference (exit 1) that is not yet understood. Neither
-  has a sign-off run, and the release run of all three revisions is not made.
+  ECO 2 added 2 cells and used 19 spare gates, with 0 router violations, its
+  netlist proved equal to the patched RTL and partial sign-off runs passing
+  (`runs/eco2.rst`). Neither has a whole sign-off run, and the release run of
+  all three revisions is not made.
 - The read-back of the views (`make views-check`) fails: 3 ports at SS and
   11 at FF differ from the flat timing by more than 5 ps, from the resets'
   latency-free bound, long input nets lumped into the model's pin
