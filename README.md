@@ -96,8 +96,9 @@ the outline is the 1.5:1 die that 56% utilization gives, die 282.096 x
 
 - The layout stages of the two functional changes (`flow/eco1.tcl`,
   `flow/eco2.tcl`) are in progress and unrecorded. Their last runs on R4:
-  ECO 1 added 200 cells and moved none, kept the merge path at 77.3 ps and
-  0 router violations, and its netlist was proved equal to the patched RTL;
+  ECO 1 added 200 cells and moved none, kept the merge path at 77.3 ps or
+  more in every bank with 0 router violations, its netlist was proved equal
+  to the patched RTL and partial sign-off runs passed (`runs/eco1.rst`);
   ECO 2 added 2 cells and used 19 spare gates, with 0 router violations, its
   netlist proved equal to the patched RTL and partial sign-off runs passing
   (`runs/eco2.rst`). Neither has a whole sign-off run, and the release run of
