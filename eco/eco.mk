@@ -13,9 +13,9 @@ ecos: $(ECO_REVISIONS)
 $(addsuffix -source,$(ECO_REVISIONS)): %-source:
 	python3 scripts/eco_source.py $* --out build/sre_$*/src
 
-# the revision's testbench runs and design checks in sign-off
+# the lock, the revision's design checks and its testbench runs in sign-off
 $(addsuffix -bench,$(ECO_REVISIONS)): %-bench: %-source
-	signoff run signoff/sre_$*.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/$*-bench
+	signoff run signoff/sre_$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/$*-bench
 
 # synthesis of the patched RTL, the reference of the changed netlist in sign-off's equivalence check
 $(addsuffix -synth,$(ECO_REVISIONS)): %-synth: %-source

@@ -1,10 +1,14 @@
 #!/bin/bash
-# the whole sign-off: flow to GDS, the sign-off command on its layout, and the project's own checks
+# the whole sign-off of the release: the base and both changed revisions built to GDS, the sign-off
+# command on each layout in turn, and the project's own checks on each
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-steps
 jobs=${SIGNOFF_FULL_JOBS:-6}
-# SIGNOFF_FLAGS passes --record or --release to the sign-off command
+# SIGNOFF_FLAGS passes --release (the default) or --record to the sign-off command
+flags=${SIGNOFF_FLAGS---release}
+# SIGNOFF_NAMES narrows the run to some of sre, sre_eco1 and sre_eco2
+names=${SIGNOFF_NAMES:-sre sre_eco1 sre_eco2}
 passed=0
 failed=0
 failures=""
@@ -25,13 +29,33 @@ step() {
   tail -n 12 "build/signoff-steps/$name.log"
 }
 
+# every layout first, so that the sign-off runs follow one another with nothing else on the machine
 step flow make final
-step signoff signoff run signoff/sre.toml -j "$jobs" ${SIGNOFF_FLAGS:-}
-step floorplan make floorplan-check
-step route make route-check
-step scan make scan-sim
-step reset make reset-sim
-step equiv-final make equiv NETLIST=build/sre/final.v
+for name in $names; do
+  case $name in
+    sre) ;;
+    sre_eco*) step "${name#sre_}" make "${name#sre_}" ;;
+    *) echo "unknown name $name"; exit 2 ;;
+  esac
+done
+
+for name in $names; do
+  step "signoff-$name" signoff run "signoff/$name.toml" -j "$jobs" $flags --out "build/signoff/$name"
+  if [ "$name" = sre ]; then
+    step floorplan make floorplan-check
+    step route make route-check
+    step scan make scan-sim
+    step reset make reset-sim
+    step equiv-final make equiv NETLIST=build/sre/final.v
+  else
+    eco=${name#sre_}
+    # the route check reads the stage's reports; make route-check would run the base flow into that folder
+    step "route-$eco" python3 scripts/check_route.py "build/$name/reports"
+    step "scan-$eco" make scan-sim BUILD_DIR="build/$name"
+    step "reset-$eco" make reset-sim BUILD_DIR="build/$name"
+    step "equiv-$eco" make "$eco-equiv"
+  fi
+done
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
