@@ -123,9 +123,32 @@ none. Routed runs report the flow's own slack on extracted parasitics.
      - 0
      - 31,299
      - ``hold.rst``, ``paths.rst``
+   * - E1
+     - change eco1 on R4, routed, GDS
+     - 4
+     - +11.0
+     - 0
+     - +5.9 (FF)
+     - 
+     - 0
+     - 31,321
+     - ``eco1.rst``
+   * - E2
+     - change eco2 on R4, routed, GDS
+     - 4
+     - +11.0
+     - 0
+     - +5.9 (FF)
+     - 
+     - 0
+     - 31,299
+     - ``eco2.rst``
 
 The cell area is that of the standard cells and memories that placement
-reports (design area). The choice of LANES is recorded in ``lanes.rst``.
+reports (design area). E1 and E2 are the scripted stages of the two
+functional changes on the routed base R4; they route incrementally, so no
+global route overflow is reported, and their figures come from the stage's
+final reports (``final_slack.rpt``, ``final_area.rpt``). The choice of LANES is recorded in ``lanes.rst``.
 
 Pictures
 --------

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-steps
-jobs=${SIGNOFF_FULL_JOBS:-6}
+jobs=${SIGNOFF_FULL_JOBS:-8}
 # SIGNOFF_FLAGS passes --release (the default) or --record to the sign-off command
 flags=${SIGNOFF_FLAGS---release}
 # SIGNOFF_NAMES narrows the run to some of sre, sre_eco1 and sre_eco2
