@@ -479,8 +479,8 @@ and clock tree, and add or move at most 300 cells each (``plan.rst``).
      - unchanged
      - ``IRQ_STATUS[1]`` (short pass, RW1C) and ``IRQ_ENABLE[1]`` are added,
        and ``irq`` is also high while both are set
-     - two scan flops join chain 15, planned to take it from 577 to 579
-       flops
+     - two scan flops join chain 15 after ``irq_status``, which takes it
+       from 577 to 579 flops
 
 Neither change contains the other. The figures in this note are those of the
 base revision. Each change has its own flow reports and sign-off run, and the

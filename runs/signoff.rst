@@ -197,3 +197,66 @@ and the crossbar pointer of bank 1, which the assertion ``granted`` reports
 in three runs but which the mutant check simulates without assertions.
 The power and drop figures rest on the specified memory power and the
 memories' typical-only Liberty, so they are estimates.
+
+Record rows of the two revisions
+--------------------------------
+
+A release run compares every figure with ``runs/signoff.csv`` and cannot
+write it (the command stops with "CI and releases compare figures with the
+record; write it in a run of your own"). The rows of ``sre_eco1`` and
+``sre_eco2`` were therefore written by two partial runs of commit ``d30be05``
+on the stage databases of ``make eco1`` and ``make eco2``, one run for each
+revision, side by side at 7 cores each:
+
+.. code-block:: text
+
+   signoff run signoff/sre_ecoN.toml --record -j 7 \
+     --only bench,size,placement,routing,power,slack,constrained,exceptions
+
+These are the checks whose figures the record holds. Each ran 8 checks, all
+passed, in about 60 minutes; the command gave routing 2,263 s, power 1,640 s
+and slack 1,162 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sre (S5)
+     - sre_eco1
+     - sre_eco2
+   * - synthesis cells (the revision's RTL)
+     - 99,402
+     - 99,652
+     - 96,763
+   * - standard-cell area
+     - 17,681 um2
+     - 17,703 um2
+     - 17,682 um2
+   * - wire length
+     - 920,734 um
+     - 922,110 um
+     - 921,120 um
+   * - power (workload)
+     - 204.16 mW
+     - 204.16 mW
+     - 204.16 mW
+   * - setup slack, worst
+     - +15.9 ps
+     - +15.9 ps
+     - +15.9 ps
+   * - hold slack, worst
+     - +6.9 ps
+     - +6.5 ps
+     - +6.7 ps
+   * - timed endpoints, excepted endpoints
+     - 91,744, 2,276
+     - 91,744, 2,276
+     - 91,752, 2,280
+
+The synthesis cells are those of the sign-off's own synthesis of each
+revision's RTL, which is the reference of its equivalence check; the layouts
+themselves are the frozen base with the change's cells. Revision eco2 has 8
+more timed endpoints and 4 more excepted ones than the base, which its two new
+flops bring; which pins they are was not read from the reports. The layouts that ``make signoff``
+later rebuilt from a clean checkout were byte for byte those on which the
+rows were written.

@@ -10,8 +10,9 @@ taken as it is and never rebuilt by these targets. Like the flow's stages, a
 view is made again only when the checksum of the database, of a script or of
 the constraints changes. The figures below come from layout R4
 (``build/sre/final.odb``, written by the flow of commit ``a6ce538``) and from
-the final database of revision eco1 that ``flow/eco1.tcl`` made from R4. The
-views of eco2 were not made, because its database did not exist yet.
+the final databases of revisions eco1 and eco2 that ``flow/eco1.tcl`` and
+``flow/eco2.tcl`` made from R4 (those of commit ``2f3a568``, which the
+release run rebuilt byte for byte).
 
 .. list-table::
    :header-rows: 1
@@ -72,27 +73,35 @@ register's clock arrival at each corner, as the check below does.
    * - session
      - R4 (s)
      - eco1 (s)
+     - eco2 (s)
    * - abstract
+     - 3
      - 3
      - 3
    * - model and SPEF, SS
      - 17
      - 18
+     - 17
    * - model and SPEF, FF
      - 20
      - 17
+     - 19
    * - constraints, func
      - 13
      - 11
+     - 12
    * - constraints, shift
      - 12
      - 11
+     - 13
    * - check, flat and wrapper at SS
+     - 7 and 1
      - 7 and 1
      - 7 and 1
    * - check, flat and wrapper at FF
      - 6 and 0
      - 7 and 0
+     - 7 and 1
 
 ``make views`` took 69 s on R4 in all, with the copies and checksums, and
 ``make views-check`` 18 s. The machine was shared with other runs, and a
@@ -101,7 +110,7 @@ later remake of the two models took 27 s each.
 Read-back check
 ---------------
 
-``make views-check`` (``views-check-eco1`` for a revision) times the block
+``make views-check`` (``views-check-eco1`` or ``views-check-eco2`` for a revision) times the block
 twice at each corner in the functional mode, setup at SS and hold at FF. The
 flat session (``flow/views_flat.tcl``) reads the final database, the corner's
 SPEF and ``constraints/func.sdc`` as it stands, and records the worst slack
@@ -150,7 +159,11 @@ outputs up to 33.65 ps worse at SS (``scan_out[14]``) and 22.70 ps worse at FF.
 
 The ranges leave out the two reset inputs, which are compared at SS only and
 counted in the last column. Revision eco1 gave the same ranges within 0.04 ps
-and the same ports beyond 5 ps. At SS 33 inputs and one output have no timed
+and the same ports beyond 5 ps. Revision eco2 (``make views-eco2``, 70 s, and
+``make views-check-eco2``) gave the same ranges within 0.01 ps and the same 3
+and 11 ports beyond 5 ps. The two outputs that eco2 changes agree: ``irq``
+within 0.39 ps at SS and 0.15 ps at FF, ``ahb_hrdata[1]`` within 0.06 ps and
+0.07 ps. At SS 33 inputs and one output have no timed
 path on either side, and at FF 35 inputs: the two test controls under case
 analysis, the unused address, size and transfer-type bits,
 ``dmd_ctrl_data[63:39]`` and the output ``ahb_hresp``, which is tied low, and
