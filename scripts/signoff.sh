@@ -9,24 +9,28 @@ jobs=${SIGNOFF_FULL_JOBS:-8}
 flags=${SIGNOFF_FLAGS---release}
 # SIGNOFF_NAMES narrows the run to some of sre, sre_eco1 and sre_eco2
 names=${SIGNOFF_NAMES:-sre sre_eco1 sre_eco2}
+# SIGNOFF_OWN_ONLY=1 leaves the sign-off command out and runs only the builds and the own checks; such a run
+# is no sign-off
+own_only=${SIGNOFF_OWN_ONLY:-0}
 passed=0
 failed=0
 failures=""
 
+# the step's label is local, so that the callers' loop variable keeps its value
 step() {
-  name=$1
+  local label=$1 start
   shift
-  echo "== $name: $*"
+  echo "== $label: $*"
   start=$(date +%s)
-  if "$@" > "build/signoff-steps/$name.log" 2>&1; then
+  if "$@" > "build/signoff-steps/$label.log" 2>&1; then
     passed=$((passed + 1))
-    echo "PASS $name ($(( $(date +%s) - start )) s)"
+    echo "PASS $label ($(( $(date +%s) - start )) s)"
   else
     failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL $name ($(( $(date +%s) - start )) s)"
+    failures="$failures $label"
+    echo "FAIL $label ($(( $(date +%s) - start )) s)"
   fi
-  tail -n 12 "build/signoff-steps/$name.log"
+  tail -n 12 "build/signoff-steps/$label.log"
 }
 
 # every layout first, so that the sign-off runs follow one another with nothing else on the machine
@@ -40,7 +44,9 @@ for name in $names; do
 done
 
 for name in $names; do
-  step "signoff-$name" signoff run "signoff/$name.toml" -j "$jobs" $flags --out "build/signoff/$name"
+  if [ "$own_only" != 1 ]; then
+    step "signoff-$name" signoff run "signoff/$name.toml" -j "$jobs" $flags --out "build/signoff/$name"
+  fi
   if [ "$name" = sre ]; then
     step floorplan make floorplan-check
     step route make route-check
@@ -57,6 +63,7 @@ for name in $names; do
   fi
 done
 
+[ "$own_only" = 1 ] && echo "the sign-off command was left out (SIGNOFF_OWN_ONLY=1): this run is no sign-off"
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
