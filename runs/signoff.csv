@@ -19,6 +19,7 @@ sre_eco1,bench_selection_cycles_narrow,2120
 sre_eco1,cell_area_um2,17703.4
 sre_eco1,core_area_um2,50999.7
 sre_eco1,die_area_um2,53011.5
+sre_eco1,eco_size,200
 sre_eco1,excepted_endpoints,2276
 sre_eco1,exceptions,16
 sre_eco1,hold_slack_ns,0.006532
@@ -34,6 +35,7 @@ sre_eco2,bench_selection_cycles_narrow,2120
 sre_eco2,cell_area_um2,17681.9
 sre_eco2,core_area_um2,50999.7
 sre_eco2,die_area_um2,53011.5
+sre_eco2,eco_size,2
 sre_eco2,excepted_endpoints,2280
 sre_eco2,exceptions,16
 sre_eco2,hold_slack_ns,0.006667
