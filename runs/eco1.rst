@@ -194,3 +194,31 @@ passed in one run and no run passed all three. The sign-off checks
 The merge cones were simulated over random vectors, not every input. The
 revision's configuration leaves out the base's floorplan fault, because the
 stage writes no placed database and ``frozen`` keeps the outline and pins.
+
+Whole sign-off run S6
+---------------------
+
+The release run S6 (``runs/signoff.rst``) rebuilt this stage from a clean
+checkout of commit ``2f3a568`` (DEF and netlist equal byte for byte to those
+above) and ran ``signoff run signoff/sre_eco1.toml -j 8 --release`` alone on
+the machine, in 4,098 s. The sections above record the earlier partial runs.
+
+.. code-block:: text
+
+   PASS  frozen 5 of 5, goals 3 of 3 (eco_size 200 at most 300), faults 6 of 6,
+         gatesim 24 of 24, drc 3 of 3, lvs 7 of 7, ir 2 of 2, electrical 13 of 13,
+         slack 42 of 42, rtl 7 of 7, mutants 2 of 2 and the rest: 30 checks
+   FAIL  record   16 of 17 items passed
+                  listed: 1 figures are not in runs/signoff.csv (--record writes them): eco_size
+   SIGNOFF FAIL sre_eco1 (not signed off): 30 passed; failed: record;
+   not applicable: antenna, rebuilt, levels
+
+Sign-off's figures: setup +15.9 ps at SS and +209.4 ps at FF (func), hold
++17.1 ps at SS and +6.5 ps at FF in both modes, 200 cells added, 0 moved,
+0 resized, 532 nets rerouted, 627 of 67,681 ``rtl`` compare points on
+random cycles. The row ``eco_size`` is now in ``runs/signoff.csv``, and a
+partial run of ``bench``, ``frozen``, ``placement``, ``goals`` and
+``record`` passed record 7 of 7. The revision is not signed off until a
+whole run passes. The own checks on S6's build (route check, scan shift,
+reset simulation and ``make eco1-equiv``) passed, run apart with
+``SIGNOFF_OWN_ONLY=1 make signoff``.

@@ -165,3 +165,31 @@ The stitch report's length of chain 15 (4400.5 um) counts the new flops
 where they were stitched, as the base's stitch report counts the places at
 stitching, before the later placement steps. At the legalized places of the
 new flops the chain is 8.7 um longer.
+
+Whole sign-off run S6
+---------------------
+
+The release run S6 (``runs/signoff.rst``) rebuilt this stage from a clean
+checkout of commit ``2f3a568`` (DEF and netlist equal byte for byte to those
+above) and ran ``signoff run signoff/sre_eco2.toml -j 8 --release`` alone on
+the machine, in 3,988 s. The sections above record the earlier partial runs.
+
+.. code-block:: text
+
+   PASS  frozen 6 of 6, goals 3 of 3 (eco_size 2 at most 300), faults 7 of 7,
+         gatesim 24 of 24, drc 3 of 3, lvs 7 of 7, ir 2 of 2, electrical 13 of 13,
+         slack 42 of 42, rtl 7 of 7, mutants 2 of 2 and the rest: 30 checks
+   FAIL  record   16 of 17 items passed
+                  listed: 1 figures are not in runs/signoff.csv (--record writes them): eco_size
+   SIGNOFF FAIL sre_eco2 (not signed off): 30 passed; failed: record;
+   not applicable: antenna, rebuilt, levels
+
+Sign-off's figures: setup +15.9 ps at SS and +209.6 ps at FF (func), hold
++15.4 ps at SS and +6.7 ps at FF in both modes, 2 cells added, 0 moved,
+0 resized, 40 nets rerouted, 629 of 67,687 ``rtl`` compare points on
+random cycles. The row ``eco_size`` is now in ``runs/signoff.csv``, and a
+partial run of ``bench``, ``frozen``, ``placement``, ``goals`` and
+``record`` passed record 7 of 7. The revision is not signed off until a
+whole run passes. The own checks on S6's build (route check, scan shift,
+reset simulation and ``make eco2-equiv``) passed, run apart with
+``SIGNOFF_OWN_ONLY=1 make signoff``.

@@ -260,3 +260,123 @@ more timed endpoints and 4 more excepted ones than the base, which its two new
 flops bring; which pins they are was not read from the reports. The layouts that ``make signoff``
 later rebuilt from a clean checkout were byte for byte those on which the
 rows were written.
+
+Release run S6
+--------------
+
+S6 is ``make signoff`` in a fresh clone of commit ``2f3a568`` with an empty
+build folder and the lock folder beside the checkout, started at 17:09 UTC
+on 2026-12-23 with nothing else on the machine. ``scripts/signoff.sh`` of
+that commit built the base (7 minutes) and both revisions (3 minutes each)
+to GDS, then ran ``signoff run signoff/NAME.toml -j 8 --release`` for
+``sre``, ``sre_eco1`` and ``sre_eco2`` one after another. The DEF and the
+netlist of each layout equal byte for byte those of the build folder on which
+the record rows were written (R4, and the stage outputs of ``make eco1`` and
+``make eco2``).
+
+.. code-block:: text
+
+   sre       SIGNOFF PASS sre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+             record 17 of 17 items passed; lock 2 of 2                           4,189 s
+   sre_eco1  FAIL  record  16 of 17 items passed
+             listed: 1 figures are not in runs/signoff.csv (--record writes them): eco_size
+             SIGNOFF FAIL sre_eco1 (not signed off): 30 passed; failed: record;
+             not applicable: antenna, rebuilt, levels                             4,098 s
+   sre_eco2  FAIL  record  16 of 17 items passed, the same missing row
+             SIGNOFF FAIL sre_eco2 (not signed off): 30 passed; failed: record;
+             not applicable: antenna, rebuilt, levels                             3,988 s
+
+Every other check of both revisions passed, ``frozen`` (5 of 5 and 6 of 6,
+no change to clock tree, ports, pins, pin order or outline beyond eco2's two
+listed flops), ``goals`` (3 of 3), ``faults`` (6 of 6 and 7 of 7), ``drc``,
+``lvs``, ``ir``, ``gatesim``, ``rtl``, ``mutants`` and ``electrical``
+among them. The record rows of the revisions had been written by partial
+runs whose checks did not include ``frozen`` and ``goals``, which give the
+figure ``eco_size``. Two partial recorded runs (``--only
+bench,frozen,placement,goals --record``, one for each revision) then wrote
+``eco_size`` (200 and 2), and runs of the same checks with ``record`` added
+passed it 7 of 7 for each (commit ``b9f4704``). A ``--only frozen --record``
+run before them wrote nothing ("the checks that ran gave no figure"), since
+``eco_size`` is the goal's figure.
+
+The own checks after each sign-off run failed in S6 without running:
+``step`` in ``scripts/signoff.sh`` set the global ``name`` to its label and
+so replaced the loop's revision name, and every check was sent to a folder
+such as ``build/signoff-sre``. The fix, a local label, is commit
+``7379be8``. With it, ``SIGNOFF_OWN_ONLY=1 make signoff`` ran in the same
+checkout and build folder at commit ``b9f4704``; its builds found every
+stage's inputs unchanged and remade nothing, and the 16 steps passed:
+
+.. code-block:: text
+
+   flow, eco1, eco2                        nothing remade
+   floorplan                               PASS (base)
+   route, route-eco1, route-eco2           PASS; chain 15: 577, 577, 579 flops traced and stitched
+   scan, scan-eco1, scan-eco2              SCAN SHIFT PASS: 16 of 16 chains shift their pattern back
+   reset, reset-eco1, reset-eco2           RESET X PASS
+   equiv-final, equiv-eco1, equiv-eco2     equivalence checker exit 0 on each (35 s, 42 s, 47 s a step)
+
+.. list-table:: Figures of S6
+   :header-rows: 1
+
+   * - figure
+     - sre
+     - sre_eco1
+     - sre_eco2
+   * - setup slack, func, SS and FF
+     - +15.9 ps, +209.8 ps
+     - +15.9 ps, +209.4 ps
+     - +15.9 ps, +209.6 ps
+   * - setup slack, shift, SS and FF
+     - +589.5 ps, +697.0 ps
+     - +589.5 ps, +697.0 ps
+     - +589.4 ps, +697.0 ps
+   * - hold slack, both modes, SS and FF
+     - +14.7 ps, +6.9 ps
+     - +17.1 ps, +6.5 ps
+     - +15.4 ps, +6.7 ps
+   * - clk_core mean latency and skew
+     - 279.3 ps, 46.5 ps
+     - 279.4 ps, 46.6 ps
+     - 279.3 ps, 46.5 ps
+   * - port skew
+     - 24.4 ps
+     - 24.4 ps
+     - 24.4 ps
+   * - placed cells, standard-cell area
+     - 111,927, 17,681 um2
+     - 112,127, 17,703 um2
+     - 111,929, 17,682 um2
+   * - cells added, moved, resized; nets rerouted
+     -
+     - 200, 0, 0; 532
+     - 2, 0, 0; 40
+   * - power (workload)
+     - 204.16 mW
+     - 204.16 mW
+     - 204.16 mW
+   * - static drop, VDD and VSS
+     - 2.10%, 2.14%
+     - 2.10%, 2.14%
+     - 2.10%, 2.14%
+   * - DRC markers beyond the stock classes
+     - 0 (111 of 551 windows)
+     - 0
+     - 0
+   * - ``rtl`` compare points on random cycles
+     - 624 of 67,681
+     - 627 of 67,681
+     - 629 of 67,687
+   * - mutants caught
+     - 96.7%, 90.0%
+     - 96.7%, 90.0%
+     - 96.7%, 90.0%
+   * - coverage, lines and branches
+     - 99.4%, 98.7%
+     - 99.4%, 98.7%
+     - 99.4%, 98.7%
+
+The base's figures equal S5's. The three surviving mutants of each revision
+are those of the base (``tb/README.rst``). A single ``make signoff`` of a
+commit with the fix and the ``eco_size`` rows, which would give all three
+verdicts and the own checks in one run, has not been made.

@@ -21,44 +21,98 @@ the die.
 
 ## Status
 
-The base revision is **signed off** and its netlist is frozen. The whole
-sign-off run S5, `make signoff` from a clean checkout of commit `eac40bf`
-with the lock beside it and `--record`, ended with SIGNOFF PASS (29 checks
-passed, lock among them; frozen, antenna, rebuilt, levels and record not
-applicable), and all seven steps of `make signoff` passed, the own checks
-and simulations included (`runs/signoff.rst`). The two functional changes
-after netlist freeze are specified, reviewed and tested on RTL, but their
-layout stages are not finished and they are not signed off.
+Release 1.0 holds the base and the two revisions changed after netlist
+freeze. Their layouts are built and each revision passed every check of a
+whole sign-off run but one, so **release 1.0 is not signed off yet**.
 
-| target | specification | measured | run |
+The release run S6 was `make signoff` from a clean checkout of commit
+`2f3a568`, with the lock beside it and an empty build folder (started
+17:09 UTC, 2026-12-23, alone on the machine at 8 cores). It rebuilt all
+three layouts to GDS; each DEF and netlist equals, byte for byte, the one
+on which the revision's record rows were written. Then it ran the whole
+sign-off command with `--release` on each, one after another
+(`runs/signoff.rst`):
+
+| name | verdict of S6 | checks | minutes |
 | --- | --- | --- | --- |
-| selection pass, measured workload | at most 3,072 cycles | 2,896 cycles | S5 bench, LANES 4 |
-| selection pass, 4-subchannel pool | at most 3,072 cycles | 2,120 cycles | S5 bench |
-| coverage | 90% lines and branches | 99.4% lines, 98.7% branches | S5 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | S5 |
-| size | about 80,000 cells | 99,402 cells after synthesis | S5 |
-| outline | 1.5:1 from 56% utilization, at most 53,012 um2 | die 282.096 x 187.92 um, 53,011 um2 | S5 |
-| core clock, setup at SS | 813.8 ps | +15.9 ps (func), +589.5 ps (shift) | S5 |
-| hold at SS and FF | 8 ps uncertainty | +14.7 ps and +6.9 ps (both modes) | S5 |
-| clk_core latency and skew, sign-off's registers | at most 380 ps, 60 ps | 279.3 ps mean, 46.5 ps | S5 |
-| clk_core insertion and skew over registers, own measure | at most 380 ps, 60 ps | 311.3 ps SS, 203.1 ps FF; 50.9 ps, 35.5 ps | R4 |
-| memory clock pins, own measure | no later than the latest register, at most 60 ps before the earliest | 235.2 to 259.3 ps SS, 158.1 to 180.5 ps FF | R4 |
-| SLVT share | at most 25% of cells | 6.7% | R4 |
-| static IR drop | at most 2.5% per rail | 2.10% VDD, 2.14% VSS (estimate) | S5 |
-| DRC | no class beyond a stock block's | 0 markers beyond stock, on the 111 of the die's 551 windows that the command drew | S5 |
-| LVS | clean | clean; metal and vias traced to the cells' pins, since the kit has no LVS deck | S5 |
-| router violations | none | 0 | S5 |
-| equivalence with the RTL | proved | synthesized and final netlists proved; in `rtl` 624 of 67,681 compare points rest on 20,000 random cycles | S5, `make equiv` |
-| scan chains | 16, shift through every chain | 16 of 16 shift back | S5 steps, `make scan-sim` |
-| outputs after reset from unknown state | none unknown | every output known, ID and CONFIG read back | S5 steps, `make reset-sim` |
-| map merge margin for the first change | at least 60 ps (design review) | 89.8 to 109.6 ps by bank | S5 (`runs/paths.rst`) |
+| `sre` | **SIGNOFF PASS** | 30 passed, lock and record among them; frozen, antenna, rebuilt, levels not applicable | 70 |
+| `sre_eco1` | SIGNOFF FAIL | 30 passed; record failed on one figure, `eco_size`, that had no row in `runs/signoff.csv`; antenna, rebuilt, levels not applicable | 68 |
+| `sre_eco2` | SIGNOFF FAIL | 30 passed; record failed on the same missing row `eco_size`; antenna, rebuilt, levels not applicable | 66 |
 
-S5 ran on layout R4, which the flow of commit `eac40bf` builds (R4 itself
-was first built in `build/sre` from commit `a6ce538`, with the same DEF and
-netlist). The own measure and the SLVT share come from R4's final reports.
-Power is 204.2 mW on the workload, 171.3 mW of it in the memories; power and
-IR drop are estimates, since the memories' power is the specified 3.0 and
-1.8 mW and their Liberty is typical only.
+The record rows of both revisions had been written by partial runs that
+left out the check that computes `eco_size`. That row is now in
+`runs/signoff.csv` (commit `b9f4704`), and partial runs of `bench`,
+`frozen`, `placement`, `goals` and `record` then passed record 7 of 7 on
+each revision. In S6 the steps after each sign-off run, the own checks,
+failed without running, from a fault in `scripts/signoff.sh`: the step
+function overwrote the loop's revision name, so each check was given a
+folder that does not exist. The fault is fixed (commit `7379be8`), and the
+own checks were then run with the fixed script on S6's build folder
+(`SIGNOFF_OWN_ONLY=1 make signoff` at commit `b9f4704`, which remade no
+layout): all 16 steps passed, for each revision the route check, the scan
+shift through all 16 chains, the four-state reset simulation and the
+equivalence of the final netlist with its RTL, and for the base the
+floorplan check as well. A single `make signoff` of
+the present commit, which would give all three verdicts and the own checks
+in one run, has not been made; it takes about four hours.
+
+### Targets against measured
+
+Every figure is from S6, unless the run column names another source. R4 is
+the base layout, E1 and E2 the revisions' layouts (`runs/README.rst`).
+
+| target | specification | sre | sre_eco1 | sre_eco2 | run |
+| --- | --- | --- | --- | --- | --- |
+| selection pass, measured workload | at most 3,072 cycles | 2,896 | 2,896 | 2,896 | S6 bench, LANES 4 |
+| selection pass, 4-subchannel pool | at most 3,072 cycles | 2,120 | 2,120 | 2,120 | S6 bench |
+| coverage, lines and branches | 90% each | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | S6 |
+| mutants, all and control | 85% of 30, 70% of 20 | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% | S6 |
+| size | about 80,000 cells | 99,402 after synthesis | 99,652 (resynthesized RTL) | 96,763 (resynthesized RTL) | S6 |
+| change after freeze | cells added plus moved at most 300 | | 200 added, 0 moved, 0 resized; 532 nets rerouted | 2 added, 0 moved, 0 resized, 19 spare gates used; 40 nets rerouted | S6 `frozen`, `goals` |
+| frozen clock tree, ports, pins, pin order, outline | unchanged | | 0 changes | 0 changes, the 2 new flops on an existing leaf | S6 `frozen` |
+| outline | 1.5:1 from 56% utilization, at most 53,012 um2 | die 282.096 x 187.92 um, 53,011 um2 | same | same | S6 |
+| core clock, setup at SS, func and shift | 813.8 ps | +15.9 ps, +589.5 ps | +15.9 ps, +589.5 ps | +15.9 ps, +589.4 ps | S6 |
+| hold at SS and FF, both modes | 8 ps uncertainty | +14.7 ps, +6.9 ps | +17.1 ps, +6.5 ps | +15.4 ps, +6.7 ps | S6 |
+| clk_core latency and skew, sign-off's registers | at most 380 ps, 60 ps | 279.3 ps, 46.5 ps | 279.4 ps, 46.6 ps | 279.3 ps, 46.5 ps | S6 |
+| port skew | sign-off's bar | 24.4 ps | 24.4 ps | 24.4 ps | S6 |
+| clk_core insertion and skew over registers, own measure | at most 380 ps, 60 ps | 311.3 ps SS, 203.1 ps FF; 50.9 ps, 35.5 ps | 311.4 ps, 203.2 ps; 51.0 ps, 35.5 ps | 311.3 ps, 203.1 ps; 50.9 ps, 35.5 ps | R4, E1, E2 |
+| memory clock pins, own measure | no later than the latest register, at most 60 ps before the earliest | 235.2 to 259.3 ps SS, 158.1 to 180.5 ps FF | 235.3 to 259.3 ps, 158.1 to 180.5 ps | 235.2 to 259.3 ps, 158.1 to 180.5 ps | R4, E1, E2 |
+| map merge margin, first change | at least 60 ps (design review) | 89.8 to 109.6 ps by bank | 77.3 to 102.8 ps by bank (flow's timer) | | S5, E1 (`runs/eco1.rst`) |
+| SLVT share | at most 25% of cells | 6.7% | 6.7% | 6.7% | R4, E1, E2 |
+| static IR drop, worst rail | at most 2.5% per rail | 2.14% (15.0 mV, VSS), estimate | 2.14% | 2.14% | S6 |
+| power, workload | estimate | 204.2 mW, 171.3 mW in memories | 204.2 mW | 204.2 mW | S6 |
+| DRC | no class beyond a stock block's | 0 beyond stock, on 111 of 551 windows | same | same | S6 |
+| LVS | clean | clean; metal and vias traced to the cells' pins, no deck in the kit | same | same | S6 |
+| router violations | none | 0 | 0 | 0 | S6 |
+| equivalence with the RTL | proved | proved; in `rtl` 624 of 67,681 compare points on 20,000 random cycles | proved against the patched RTL; 627 of 67,681 on random cycles | proved against the patched RTL; 629 of 67,687 on random cycles | S6, `make eco1-equiv`, `make eco2-equiv` |
+| scan chains | 16, shift through every chain | 16 of 16 | 16 of 16 | 16 of 16, chain 15 at 579 flops | own checks after S6 |
+| outputs after reset from unknown state | none unknown | every output known | every output known | every output known | own checks after S6 |
+
+Power and IR drop are estimates, since the memories' power is the specified
+3.0 and 1.8 mW and their Liberty is typical only. The own clock measure and
+the SLVT share come from the flow's final reports (`final_clock.rpt`,
+`final_vt.rpt`) of each layout; the changes add no clock cell and resize
+none, and eco2's two flops bring `clk_fabric` from 583 to 585 sinks.
+
+### Release 1.0
+
+- Commit built by the release run: `2f3a568` (S6). Commits after it change
+  the sign-off script's own-check steps (`7379be8`), add the record row
+  `eco_size` (`b9f4704`) and the documents; no layout input.
+- Verdicts: `sre` SIGNOFF PASS; `sre_eco1` SIGNOFF FAIL on record alone;
+  `sre_eco2` SIGNOFF FAIL on record alone. Own checks: 16 of 16 steps passed when run apart on S6's build folder.
+- Run records: `runs/signoff.rst` (S5, S6, the record rows),
+  `runs/eco1.rst`, `runs/eco2.rst`, `runs/views.rst`, `runs/paths.rst`,
+  `runs/hold.rst`.
+- Views: `make views`, `make views-eco1`, `make views-eco2` write, into
+  `build/sre/views/`, `build/sre_eco1/views/` and `build/sre_eco2/views/`:
+  `sre.gds`, `sre.lef` (abstract), `sre_slow.lib` and `sre_fast.lib` (each
+  corner in a session of its own, from constraints without
+  `set_driving_cell`), `sre.v`, `sre_slow.spef` and `sre_fast.spef`, and
+  `sre_func.sdc` and `sre_shift.sdc`. None is committed.
+- Integration note: `doc/integration.rst` (clock entry and insertion delay
+  by corner, pins by edge with budgets, supply straps and IR, resets, scan,
+  the three revisions).
 
 ### Netlist freeze
 
@@ -84,29 +138,32 @@ the outline is the 1.5:1 die that 56% utilization gives, die 282.096 x
   islands, clock tree with the memories clocked ahead, routing, fill and GDS.
 - Hold buffers cut from 11,176 to 4,610 (`runs/hold.rst`), with the map
   merge margin kept for the first change (`runs/paths.rst`).
-- The whole sign-off of the base at netlist freeze (S5, SIGNOFF PASS).
-- Both functional changes specified (`doc/interface.rst`, Revisions),
-  reviewed (`doc/design_review.rst`), patched (`eco/`) and tested: each
-  revision's testbench passes its 12 runs on the patched RTL and fails on
-  the base RTL.
-- Hand-off views (`make views`) and the integration note
-  (`doc/integration.rst`).
+- The base: SIGNOFF PASS at netlist freeze (S5) and again with `--release`
+  in the release run (S6).
+- Both functional changes: specified (`doc/interface.rst`, Revisions),
+  reviewed (`doc/design_review.rst`), patched (`eco/`), tested (each
+  revision's testbench passes its 12 runs on the patched RTL and fails on the
+  base RTL), scripted on the frozen routed database (`flow/eco1.tcl`,
+  `flow/eco2.tcl`, `make eco1`, `make eco2`) within 300 cells added or moved,
+  and proved equal to the patched RTL (`make eco1-equiv`, `make eco2-equiv`).
+- `make signoff` builds all three layouts and signs off each with
+  `--release`, followed by its own checks; `make check` also applies both
+  changes, proves them and runs `lock`, `design` and `bench` on both
+  revisions' configurations.
+- Hand-off views of all three revisions and their read-back
+  (`runs/views.rst`), and the integration note (`doc/integration.rst`).
 
 ### Open
 
-- The layout stages of the two functional changes (`flow/eco1.tcl`,
-  `flow/eco2.tcl`) are in progress and unrecorded. Their last runs on R4:
-  ECO 1 added 200 cells and moved none, kept the merge path at 77.3 ps or
-  more in every bank with 0 router violations, its netlist was proved equal
-  to the patched RTL and partial sign-off runs passed (`runs/eco1.rst`);
-  ECO 2 added 2 cells and used 19 spare gates, with 0 router violations, its
-  netlist proved equal to the patched RTL and partial sign-off runs passing
-  (`runs/eco2.rst`). Neither has a whole sign-off run, and the release run of
-  all three revisions is not made.
-- The read-back of the views (`make views-check`) fails: 3 ports at SS and
-  11 at FF differ from the flat timing by more than 5 ps, from the resets'
-  latency-free bound, long input nets lumped into the model's pin
-  capacitance and three AHB read-data outputs (`runs/views.rst`).
+- Release sign-off of the two revisions. In S6, `sre_eco1` and `sre_eco2` failed
+  only `record`, on the missing row `eco_size`, which is now recorded. One
+  `make signoff` of the present commit from a clean checkout has to give
+  SIGNOFF PASS for all three names, with the own checks, in one run.
+- The read-back of the views (`make views-check`, and `views-check-eco1`,
+  `views-check-eco2`) fails: 3 ports at SS and 11 at FF differ from the flat
+  timing by more than 5 ps in each revision, from the resets' latency-free
+  bound, long input nets lumped into the model's pin capacitance and three
+  AHB read-data outputs (`runs/views.rst`).
 - The crossbar pointer mutant of map bank 1 survives the mutant check,
   which simulates without assertions; the assertion `granted` reports it in
   three runs (`tb/README.rst`). Two more survivors are proved equivalent in
@@ -114,21 +171,24 @@ the outline is the 1.5:1 die that 56% utilization gives, die 282.096 x
 - The testbench's 12 runs take 37 to 45 s in Verilator, against sign-off's
   guide of 40 s.
 - The IR margin is 0.36 points, worst at map bank 5's register file.
+- The testbench patch of eco2 applies with an offset and a fuzz of 2 lines
+  (`make eco2-source` prints it); the patched bench is the one the runs used.
 
 ## Using it
 
 | command | what it does |
 | --- | --- |
-| `make check` | the test command: model tests, function sign-off, flow to GDS, early sign-off, equivalence, floorplan and route checks, scan and reset simulations |
+| `make check` | the test command: model tests, function sign-off, flow to GDS, early sign-off, equivalence, floorplan and route checks, scan and reset simulations, and for both revisions the lock, design and bench checks, the change on the routed base and its equivalence |
 | `make place`, `make final` | the flow to placement, or to the routed GDS, under `build/sre/` |
 | `make function` | `signoff` checks lock, design, bench, coverage and mutants |
 | `make early` | `signoff run --early` on the placed design |
 | `make equiv` | equivalence of the synthesized netlist, or of `NETLIST=`, with the RTL |
-| `make signoff` | flow to GDS, the whole sign-off run and the own checks (outside CI; run it alone) |
+| `make signoff` | the three layouts to GDS, the whole sign-off run of `sre`, `sre_eco1` and `sre_eco2` with `--release` one after another, and the own checks on each (outside CI; about four hours; run it alone). `SIGNOFF_NAMES`, `SIGNOFF_FLAGS` and `SIGNOFF_OWN_ONLY=1` narrow it |
 | `make scan-sim`, `make reset-sim` | gate-level scan shift and four-state reset simulations of the final netlist |
-| `make views`, `make views-check` | hand-off views under `build/sre/views/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode) and their read-back |
+| `make views`, `make views-check` | hand-off views under `build/sre/views/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode) and their read-back; `views-eco1`, `views-eco2`, `views-check-eco1` and `views-check-eco2` for the revisions |
 | `make eco1`, `make eco2` | a functional change on the frozen base's routed database, into `build/sre_eco1/` or `build/sre_eco2/` |
-| `make eco1-bench`, `make eco2-bench` | a revision's testbench runs in sign-off, on the patched copy of the design |
+| `make eco1-bench`, `make eco2-bench` | a revision's lock, design and testbench checks in sign-off, on the patched copy of the design |
+| `make eco1-equiv`, `make eco2-equiv` | a revision's final netlist proved equal to its patched RTL |
 | `make bench-sim` | the testbench runs of the sign-off configuration in the simulator |
 | `make cases` | writes `tests/cases/*.hex` again from the model |
 
