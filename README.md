@@ -69,12 +69,12 @@ the base layout, E1 and E2 the revisions' layouts (`runs/README.rst`).
 | mutants, all and control | 85% of 30, 70% of 20 | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% | S6 |
 | size | about 80,000 cells | 99,402 after synthesis | 99,652 (resynthesized RTL) | 96,763 (resynthesized RTL) | S6 |
 | change after freeze | cells added plus moved at most 300 | | 200 added, 0 moved, 0 resized; 532 nets rerouted | 2 added, 0 moved, 0 resized, 19 spare gates used; 40 nets rerouted | S6 `frozen`, `goals` |
-| frozen clock tree, ports, pins, pin order, outline | unchanged | | 0 changes | 0 changes, the 2 new flops on an existing leaf | S6 `frozen` |
+| frozen clock tree, ports, pins, pin order, outline | unchanged | | 0 changes | 0 changes beyond the 2 new flops that the configuration lists, on an existing leaf | S6 `frozen` |
 | outline | 1.5:1 from 56% utilization, at most 53,012 um2 | die 282.096 x 187.92 um, 53,011 um2 | same | same | S6 |
 | core clock, setup at SS, func and shift | 813.8 ps | +15.9 ps, +589.5 ps | +15.9 ps, +589.5 ps | +15.9 ps, +589.4 ps | S6 |
 | hold at SS and FF, both modes | 8 ps uncertainty | +14.7 ps, +6.9 ps | +17.1 ps, +6.5 ps | +15.4 ps, +6.7 ps | S6 |
 | clk_core latency and skew, sign-off's registers | at most 380 ps, 60 ps | 279.3 ps, 46.5 ps | 279.4 ps, 46.6 ps | 279.3 ps, 46.5 ps | S6 |
-| port skew | sign-off's bar | 24.4 ps | 24.4 ps | 24.4 ps | S6 |
+| port skew of clk_core, port registers | at most 40.69 ps (5% of the period) | 24.4 ps | 24.4 ps | 24.4 ps | S6 |
 | clk_core insertion and skew over registers, own measure | at most 380 ps, 60 ps | 311.3 ps SS, 203.1 ps FF; 50.9 ps, 35.5 ps | 311.4 ps, 203.2 ps; 51.0 ps, 35.5 ps | 311.3 ps, 203.1 ps; 50.9 ps, 35.5 ps | R4, E1, E2 |
 | memory clock pins, own measure | no later than the latest register, at most 60 ps before the earliest | 235.2 to 259.3 ps SS, 158.1 to 180.5 ps FF | 235.3 to 259.3 ps, 158.1 to 180.5 ps | 235.2 to 259.3 ps, 158.1 to 180.5 ps | R4, E1, E2 |
 | map merge margin, first change | at least 60 ps (design review) | 89.8 to 109.6 ps by bank | 77.3 to 102.8 ps by bank (flow's timer) | | S5, E1 (`runs/eco1.rst`) |
@@ -100,7 +100,8 @@ none, and eco2's two flops bring `clk_fabric` from 583 to 585 sinks.
   the sign-off script's own-check steps (`7379be8`), add the record row
   `eco_size` (`b9f4704`) and the documents; no layout input.
 - Verdicts: `sre` SIGNOFF PASS; `sre_eco1` SIGNOFF FAIL on record alone;
-  `sre_eco2` SIGNOFF FAIL on record alone. Own checks: 16 of 16 steps passed when run apart on S6's build folder.
+  `sre_eco2` SIGNOFF FAIL on record alone. Own checks: 16 of 16 steps
+  passed when run apart on S6's build folder.
 - Run records: `runs/signoff.rst` (S5, S6, the record rows),
   `runs/eco1.rst`, `runs/eco2.rst`, `runs/views.rst`, `runs/paths.rst`,
   `runs/hold.rst`.
