@@ -533,9 +533,9 @@
 +  was asserted: a pass for bit 0, a short pass for bit 1. A margin of 12 fabric
 +  cycles covers the crossing.
  * AHB reads equal the expected data under the case's mask.
- 
- Except in ``workload`` and ``narrow``, the testbench inserts random idle gaps
-@@ -91,7 +93,8 @@
+ * A lane that requests a map bank is granted it within as many cycles as
+   there are lanes (4). The testbench does not reach inside the design, so
+@@ -96,7 +98,8 @@
       - configuration copies, wait states, interrupt registers, fabric and
         core resets
     * - ``+test=empty +seed=4``
@@ -545,7 +545,7 @@
     * - ``+test=history +seed=5``
       - RSSI history ages, strobes during passes, history clears
     * - ``+test=merge +seed=6``
-@@ -147,6 +150,50 @@
+@@ -152,6 +155,50 @@
  interrupt and summary. Where the copy may or may not have been taken, a
  result may match any configuration that the core can hold.
  

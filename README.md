@@ -173,8 +173,6 @@ the outline is the 1.5:1 die that 56% utilization gives, die 282.096 x
 - The testbench's 12 runs take 37 to 45 s in Verilator, against sign-off's
   guide of 40 s.
 - The IR margin is 0.36 points, worst at map bank 5's register file.
-- The testbench patch of eco2 applies with an offset and a fuzz of 2 lines
-  (`make eco2-source` prints it); the patched bench is the one the runs used.
 
 ## Using it
 
