@@ -18,11 +18,10 @@ Every figure below names its source. Layout R4 is the routed base in
 rebuilt R4 with an identical DEF and netlist and the sign-off command then
 ended with SIGNOFF PASS (29 checks passed, the rest not applicable). Its
 figures are in ``build/signoff/sre/report.json`` of that checkout.
-The release run S6 (``make signoff`` of commit ``2f3a568``, with
-``--release``) rebuilt the same layout and gave the base the same figures
-and SIGNOFF PASS. The two revisions passed every check of S6 but
-``record``, whose row ``eco_size`` was missing, so they are not signed off
-yet (``runs/signoff.rst``).
+The release run S7 (``make signoff`` of commit ``1ff3902``, with
+``--release``) rebuilt the same layout and both revisions, and gave the base
+the same figures and SIGNOFF PASS; both revisions also ended in SIGNOFF
+PASS, and every own check of the run passed (``runs/signoff.rst``).
 
 Clocks
 ------

@@ -222,3 +222,28 @@ partial run of ``bench``, ``frozen``, ``placement``, ``goals`` and
 whole run passes. The own checks on S6's build (route check, scan shift,
 reset simulation and ``make eco1-equiv``) passed, run apart with
 ``SIGNOFF_OWN_ONLY=1 make signoff``.
+
+Whole sign-off run S7: SIGNOFF PASS
+-----------------------------------
+
+The release run S7 (``runs/signoff.rst``) rebuilt this stage from a clean
+checkout of commit ``1ff3902`` in 77 s and ran ``signoff run
+signoff/sre_eco1.toml -j 8 --release`` alone on the machine, in 2,546 s:
+
+.. code-block:: text
+
+   PASS  lock 1 of 1, frozen 5 of 5, goals 3 of 3 (eco_size 200 at most 300),
+         faults 6 of 6, record 18 of 18, gatesim 24 of 24, drc 3 of 3, lvs 7 of 7,
+         ir 2 of 2, electrical 13 of 13, slack 42 of 42, rtl 7 of 7, mutants 2 of 2
+         and the rest: 31 checks
+   N/A   antenna, rebuilt, levels
+   SIGNOFF PASS sre_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+Sign-off's figures: setup +15.9 ps at SS and +209.4 ps at FF (func),
++589.5 ps at SS (shift), hold +17.1 ps at SS and +6.5 ps at FF in both
+modes, 200 cells added, 0 moved, 0 resized, 532 nets rerouted, 627 of 67,681
+``rtl`` compare points on random cycles, drop 2.10% (VDD) and 2.14% (VSS).
+The own checks that followed in the same run passed: the route check, the
+scan shift through all 16 chains, the four-state reset simulation and ``make
+eco1-equiv`` (equivalent). The merge-path slack above comes from the flow's
+timer on E1; sign-off's ``slack`` check gives the worst path only.

@@ -193,3 +193,28 @@ partial run of ``bench``, ``frozen``, ``placement``, ``goals`` and
 whole run passes. The own checks on S6's build (route check, scan shift,
 reset simulation and ``make eco2-equiv``) passed, run apart with
 ``SIGNOFF_OWN_ONLY=1 make signoff``.
+
+Whole sign-off run S7: SIGNOFF PASS
+-----------------------------------
+
+The release run S7 (``runs/signoff.rst``) rebuilt this stage from a clean
+checkout of commit ``1ff3902`` in 75 s and ran ``signoff run
+signoff/sre_eco2.toml -j 8 --release`` alone on the machine, in 2,731 s:
+
+.. code-block:: text
+
+   PASS  lock 1 of 1, frozen 6 of 6 (the two new flops are the two changes that
+         frozen.except allows), goals 3 of 3 (eco_size 2 at most 300), faults 7 of 7,
+         record 18 of 18, gatesim 24 of 24, drc 3 of 3, lvs 7 of 7, ir 2 of 2,
+         electrical 13 of 13, slack 42 of 42, rtl 7 of 7, mutants 2 of 2
+         and the rest: 31 checks
+   N/A   antenna, rebuilt, levels
+   SIGNOFF PASS sre_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+Sign-off's figures: setup +15.9 ps at SS and +209.6 ps at FF (func),
++589.4 ps at SS (shift), hold +15.4 ps at SS and +6.7 ps at FF in both
+modes, 2 cells added, 0 moved, 0 resized, 40 nets rerouted, 78 of 67,687
+``rtl`` compare points on random cycles (629 in S6), drop 2.10% (VDD) and
+2.14% (VSS). The own checks that followed in the same run passed: the route
+check (chain 15 at 579 flops), the scan shift through all 16 chains, the
+four-state reset simulation and ``make eco2-equiv`` (equivalent).

@@ -377,6 +377,126 @@ stage's inputs unchanged and remade nothing, and the 16 steps passed:
      - 99.4%, 98.7%
 
 The base's figures equal S5's. The three surviving mutants of each revision
-are those of the base (``tb/README.rst``). A single ``make signoff`` of a
-commit with the fix and the ``eco_size`` rows, which would give all three
-verdicts and the own checks in one run, has not been made.
+are those of the base (``tb/README.rst``). S7 below is the single ``make signoff``
+of a commit with the fix and the ``eco_size`` rows that gives all three
+verdicts and the own checks in one run.
+
+Release run S7: SIGNOFF PASS on all three
+-----------------------------------------
+
+S7 is ``make signoff`` in a fresh clone of commit ``1ff3902`` with an empty
+build folder and the lock folder beside the checkout, started at 22:00 UTC
+on 2026-12-23 with nothing else on the machine (15 cores, 47 GB), and ended
+after 2 hours 21 minutes. ``scripts/signoff.sh`` built the base to GDS
+(264 s) and both revisions (77 s and 75 s), then ran ``signoff run
+signoff/NAME.toml -j 8 --release`` on ``sre``, ``sre_eco1`` and
+``sre_eco2`` in turn, each followed by its own checks. From the run's log
+(``build/signoff-steps/``)::
+
+   PASS flow (264 s)      PASS eco1 (77 s)      PASS eco2 (75 s)
+   SIGNOFF PASS sre: 30 passed; not applicable: frozen, antenna, rebuilt, levels          2,687 s
+   PASS floorplan, route, scan, reset, equiv-final
+   SIGNOFF PASS sre_eco1: 31 passed; not applicable: antenna, rebuilt, levels             2,546 s
+   PASS route-eco1, scan-eco1, reset-eco1, equiv-eco1
+   SIGNOFF PASS sre_eco2: 31 passed; not applicable: antenna, rebuilt, levels             2,731 s
+   PASS route-eco2, scan-eco2, reset-eco2, equiv-eco2
+   failed steps: none
+   19 passed, 0 failed
+
+Each sign-off run reports ``release`` true in its ``report.json`` and no
+check left unrun. ``record`` passed 17 of 17 on the base and 18 of 18 on each
+revision, ``lock`` 2 of 2 and 1 of 1. ``frozen`` passed 5 of 5 on eco1 and
+6 of 6 on eco2 (no change to clock tree, ports, pins, pin order or outline;
+eco2's two new flops are the two changes that its ``frozen.except`` allows),
+and ``goals`` 2 of 2 on the base and 3 of 3 on each revision. The own checks
+gave 16 of 16 scan chains shifting their pattern back in every revision
+(chain 15 at 577, 577 and 579 flops), ``RESET X PASS`` in each, and an
+equivalent verdict from the equivalence checker for each final netlist
+against its RTL (24 to 28 s a step).
+
+The sign-off command's input checksums (``report.json``, SHA-256) of the
+three DEF files are ``4da05c559949...`` (base), ``bed1eb9292dd...`` (eco1)
+and ``ef9013f85a21...`` (eco2); the base DEF is also the ``frozen`` start of
+both revisions.
+
+.. list-table:: Figures of S7, from each run's ``report.json``
+   :header-rows: 1
+
+   * - figure
+     - sre
+     - sre_eco1
+     - sre_eco2
+   * - setup slack, func, SS and FF
+     - +15.9 ps, +209.8 ps
+     - +15.9 ps, +209.4 ps
+     - +15.9 ps, +209.6 ps
+   * - setup slack, shift, SS and FF
+     - +589.5 ps, +697.0 ps
+     - +589.5 ps, +697.0 ps
+     - +589.4 ps, +697.0 ps
+   * - hold slack, both modes, SS and FF
+     - +14.7 ps, +6.9 ps
+     - +17.1 ps, +6.5 ps
+     - +15.4 ps, +6.7 ps
+   * - clk_core mean latency and skew at SS
+     - 279.3 ps, 46.5 ps
+     - 279.4 ps, 46.6 ps
+     - 279.3 ps, 46.5 ps
+   * - port skew
+     - 24.4 ps
+     - 24.4 ps
+     - 24.4 ps
+   * - synthesis cells (sign-off's own synthesis of the RTL)
+     - 99,402
+     - 99,652
+     - 96,763
+   * - placed cells, standard-cell area
+     - 111,927, 17,681 um2
+     - 112,127, 17,703 um2
+     - 111,929, 17,682 um2
+   * - cells added, moved, resized; nets rerouted
+     -
+     - 200, 0, 0; 532
+     - 2, 0, 0; 40
+   * - power (workload)
+     - 204.16 mW
+     - 204.16 mW
+     - 204.16 mW
+   * - static drop, VDD and VSS
+     - 2.10%, 2.14%
+     - 2.10%, 2.14%
+     - 2.10%, 2.14%
+   * - DRC markers beyond the stock classes
+     - 0 (111 of 551 windows)
+     - 0
+     - 0
+   * - router violations
+     - 0
+     - 0
+     - 0
+   * - ``rtl`` compare points on random cycles
+     - 624 of 67,681
+     - 627 of 67,681
+     - 78 of 67,687
+   * - mutants caught, all and control
+     - 96.7%, 90.0%
+     - 96.7%, 90.0%
+     - 96.7%, 90.0%
+   * - coverage, lines and branches
+     - 99.4%, 98.7%
+     - 99.4%, 98.7%
+     - 99.4%, 98.7%
+   * - testbench runs together (``rtl_simulation_s``)
+     - 22.9 s
+     - 21.6 s
+     - 33.2 s
+
+Every figure that S6's table gives is the same in S7 but one: the ``rtl``
+check of eco2 left 78 compare points to random cycles where S6 left 629, so
+more of them were proved this time; why the count moved was not looked
+into. The testbench times are sign-off's own measure, taken on a machine
+with nothing else running; S6's record does not give them. The
+surviving mutants are the base's three (``tb/README.rst``) in each revision:
+one in ``sre_eval_feed.sv`` and two in control logic, the crossbar pointer
+of map bank 1 among them. The sign-off runs took 42 to 46 minutes each, where S6's
+took 66 to 70.

@@ -180,6 +180,17 @@ compared. From ``build/sre/views/check/compare_slow.rpt``::
     dmd_slot_num[2]          input      145.27     139.71      -5.56       0.00  miss
     mac_res_valid            output     127.89     115.73      -0.59      11.57  agrees
 
+The views of all three revisions were made again, with their checks, from
+the build folder of the release run S7 (commit ``1ff3902``, after S7 had
+ended, nothing else running): ``make views``, ``views-check``,
+``views-eco1``, ``views-check-eco1``, ``views-eco2`` and
+``views-check-eco2``. Each model session took 12 to 14 s. The comparisons
+gave the same extremes within 0.05 ps (least -5.56, -5.61 and -5.56 ps at
+``dmd_slot_num[2]`` at SS; least -7.62, -7.62 and -7.61 ps at
+``ahb_hrdata[15]`` and most +6.17, +6.18 and +6.17 ps at
+``dmd_slot_num[6]`` at FF) and the same 3 ports at SS and 11 at FF beyond
+5 ps, in each revision.
+
 The check fails at both corners. The misses have three causes.
 
 - Reset inputs. The model turns each reset input into a setup arc against

@@ -22,71 +22,59 @@ the die.
 ## Status
 
 Release 1.0 holds the base and the two revisions changed after netlist
-freeze. Their layouts are built and each revision passed every check of a
-whole sign-off run but one, so **release 1.0 is not signed off yet**.
+freeze. **All three are signed off: `sre`, `sre_eco1` and `sre_eco2` each
+ended in SIGNOFF PASS in the release run S7, and every own check of that run
+passed.**
 
-The release run S6 was `make signoff` from a clean checkout of commit
-`2f3a568`, with the lock beside it and an empty build folder (started
-17:09 UTC, 2026-12-23, alone on the machine at 8 cores). It rebuilt all
-three layouts to GDS; each DEF and netlist equals, byte for byte, the one
-on which the revision's record rows were written. Then it ran the whole
-sign-off command with `--release` on each, one after another
+S7 was `make signoff` from a clean checkout of commit `1ff3902`, with the
+lock beside it and an empty build folder (started 22:00 UTC, 2026-12-23,
+alone on the machine, sign-off at 8 jobs; 2 hours 21 minutes in all). It
+rebuilt all three layouts to GDS, ran the whole sign-off command with
+`--release` on each, one after another, and the own checks after each
 (`runs/signoff.rst`):
 
-| name | verdict of S6 | checks | minutes |
-| --- | --- | --- | --- |
-| `sre` | **SIGNOFF PASS** | 30 passed, lock and record among them; frozen, antenna, rebuilt, levels not applicable | 70 |
-| `sre_eco1` | SIGNOFF FAIL | 30 passed; record failed on one figure, `eco_size`, that had no row in `runs/signoff.csv`; antenna, rebuilt, levels not applicable | 68 |
-| `sre_eco2` | SIGNOFF FAIL | 30 passed; record failed on the same missing row `eco_size`; antenna, rebuilt, levels not applicable | 66 |
+| name | verdict of S7 | checks | minutes | own checks after it |
+| --- | --- | --- | --- | --- |
+| `sre` | **SIGNOFF PASS** | 30 passed, lock 2 of 2 and record 17 of 17 among them; frozen, antenna, rebuilt, levels not applicable | 45 | floorplan, route, scan shift (16 chains), four-state reset, equivalence: 5 of 5 passed |
+| `sre_eco1` | **SIGNOFF PASS** | 31 passed, frozen 5 of 5, goals 3 of 3 and record 18 of 18 among them; antenna, rebuilt, levels not applicable | 42 | route, scan shift, reset, equivalence with the patched RTL: 4 of 4 passed |
+| `sre_eco2` | **SIGNOFF PASS** | 31 passed, frozen 6 of 6, goals 3 of 3 and record 18 of 18 among them; antenna, rebuilt, levels not applicable | 46 | route, scan shift (chain 15 at 579 flops), reset, equivalence with the patched RTL: 4 of 4 passed |
 
-The record rows of both revisions had been written by partial runs that
-left out the check that computes `eco_size`. That row is now in
-`runs/signoff.csv` (commit `b9f4704`), and partial runs of `bench`,
-`frozen`, `placement`, `goals` and `record` then passed record 7 of 7 on
-each revision. In S6 the steps after each sign-off run, the own checks,
-failed without running, from a fault in `scripts/signoff.sh`: the step
-function overwrote the loop's revision name, so each check was given a
-folder that does not exist. The fault is fixed (commit `7379be8`), and the
-own checks were then run with the fixed script on S6's build folder
-(`SIGNOFF_OWN_ONLY=1 make signoff` at commit `b9f4704`, which remade no
-layout): all 16 steps passed, for each revision the route check, the scan
-shift through all 16 chains, the four-state reset simulation and the
-equivalence of the final netlist with its RTL, and for the base the
-floorplan check as well. A single `make signoff` of
-the present commit, which would give all three verdicts and the own checks
-in one run, has not been made; it takes about four hours.
+The run's script counted 19 steps passed and 0 failed: the three builds,
+the three sign-off runs and the 13 own checks. The earlier release run S6
+(commit `2f3a568`) had failed both revisions on a missing record row and
+had not run the own checks; both faults were mended before S7.
 
 ### Targets against measured
 
-Every figure is from S6, unless the run column names another source. R4 is
+Every figure is from S7, unless the run column names another source. R4 is
 the base layout, E1 and E2 the revisions' layouts (`runs/README.rst`).
 
 | target | specification | sre | sre_eco1 | sre_eco2 | run |
 | --- | --- | --- | --- | --- | --- |
-| selection pass, measured workload | at most 3,072 cycles | 2,896 | 2,896 | 2,896 | S6 bench, LANES 4 |
-| selection pass, 4-subchannel pool | at most 3,072 cycles | 2,120 | 2,120 | 2,120 | S6 bench |
-| coverage, lines and branches | 90% each | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | S6 |
-| mutants, all and control | 85% of 30, 70% of 20 | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% | S6 |
-| size | about 80,000 cells | 99,402 after synthesis | 99,652 (resynthesized RTL) | 96,763 (resynthesized RTL) | S6 |
-| change after freeze | cells added plus moved at most 300 | | 200 added, 0 moved, 0 resized; 532 nets rerouted | 2 added, 0 moved, 0 resized, 19 spare gates used; 40 nets rerouted | S6 `frozen`, `goals` |
-| frozen clock tree, ports, pins, pin order, outline | unchanged | | 0 changes | 0 changes beyond the 2 new flops that the configuration lists, on an existing leaf | S6 `frozen` |
-| outline | 1.5:1 from 56% utilization, at most 53,012 um2 | die 282.096 x 187.92 um, 53,011 um2 | same | same | S6 |
-| core clock, setup at SS, func and shift | 813.8 ps | +15.9 ps, +589.5 ps | +15.9 ps, +589.5 ps | +15.9 ps, +589.4 ps | S6 |
-| hold at SS and FF, both modes | 8 ps uncertainty | +14.7 ps, +6.9 ps | +17.1 ps, +6.5 ps | +15.4 ps, +6.7 ps | S6 |
-| clk_core latency and skew, sign-off's registers | at most 380 ps, 60 ps | 279.3 ps, 46.5 ps | 279.4 ps, 46.6 ps | 279.3 ps, 46.5 ps | S6 |
-| port skew of clk_core, port registers | at most 40.69 ps (5% of the period) | 24.4 ps | 24.4 ps | 24.4 ps | S6 |
+| selection pass, measured workload | at most 3,072 cycles | 2,896 | 2,896 | 2,896 | S7 bench, LANES 4 |
+| selection pass, 4-subchannel pool | at most 3,072 cycles | 2,120 | 2,120 | 2,120 | S7 bench |
+| coverage, lines and branches | 90% each | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | S7 |
+| mutants, all and control | 85% of 30, 70% of 20 | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% | S7 |
+| size | about 80,000 cells | 99,402 after synthesis | 99,652 (resynthesized RTL) | 96,763 (resynthesized RTL) | S7 |
+| change after freeze | cells added plus moved at most 300 | | 200 added, 0 moved, 0 resized; 532 nets rerouted | 2 added, 0 moved, 0 resized, 19 spare gates used; 40 nets rerouted | S7 `frozen`, `goals` |
+| frozen clock tree, ports, pins, pin order, outline | unchanged | | 0 changes | 0 changes beyond the 2 new flops that the configuration lists, on an existing leaf | S7 `frozen` |
+| outline | 1.5:1 from 56% utilization, at most 53,012 um2 | die 282.096 x 187.92 um, 53,011 um2 | same | same | S7 |
+| core clock, setup at SS, func and shift | 813.8 ps | +15.9 ps, +589.5 ps | +15.9 ps, +589.5 ps | +15.9 ps, +589.4 ps | S7 |
+| hold at SS and FF, both modes | 8 ps uncertainty | +14.7 ps, +6.9 ps | +17.1 ps, +6.5 ps | +15.4 ps, +6.7 ps | S7 |
+| clk_core latency and skew, sign-off's registers | at most 380 ps, 60 ps | 279.3 ps, 46.5 ps | 279.4 ps, 46.6 ps | 279.3 ps, 46.5 ps | S7 |
+| port skew of clk_core, port registers | at most 40.69 ps (5% of the period) | 24.4 ps | 24.4 ps | 24.4 ps | S7 |
 | clk_core insertion and skew over registers, own measure | at most 380 ps, 60 ps | 311.3 ps SS, 203.1 ps FF; 50.9 ps, 35.5 ps | 311.4 ps, 203.2 ps; 51.0 ps, 35.5 ps | 311.3 ps, 203.1 ps; 50.9 ps, 35.5 ps | R4, E1, E2 |
 | memory clock pins, own measure | no later than the latest register, at most 60 ps before the earliest | 235.2 to 259.3 ps SS, 158.1 to 180.5 ps FF | 235.3 to 259.3 ps, 158.1 to 180.5 ps | 235.2 to 259.3 ps, 158.1 to 180.5 ps | R4, E1, E2 |
 | map merge margin, first change | at least 60 ps (design review) | 89.8 to 109.6 ps by bank | 77.3 to 102.8 ps by bank (flow's timer) | | S5, E1 (`runs/eco1.rst`) |
 | SLVT share | at most 25% of cells | 6.7% | 6.7% | 6.7% | R4, E1, E2 |
-| static IR drop, worst rail | at most 2.5% per rail | 2.14% (15.0 mV, VSS), estimate | 2.14% | 2.14% | S6 |
-| power, workload | estimate | 204.2 mW, 171.3 mW in memories | 204.2 mW | 204.2 mW | S6 |
-| DRC | no class beyond a stock block's | 0 beyond stock, on 111 of 551 windows | same | same | S6 |
-| LVS | clean | clean; metal and vias traced to the cells' pins, no deck in the kit | same | same | S6 |
-| router violations | none | 0 | 0 | 0 | S6 |
-| equivalence with the RTL | proved | proved; in `rtl` 624 of 67,681 compare points on 20,000 random cycles | proved against the patched RTL; 627 of 67,681 on random cycles | proved against the patched RTL; 629 of 67,687 on random cycles | S6, `make eco1-equiv`, `make eco2-equiv` |
-| scan chains | 16, shift through every chain | 16 of 16 | 16 of 16 | 16 of 16, chain 15 at 579 flops | own checks after S6 |
-| outputs after reset from unknown state | none unknown | every output known | every output known | every output known | own checks after S6 |
+| static IR drop, worst rail | at most 2.5% per rail | 2.14% (15.0 mV, VSS), estimate | 2.14% | 2.14% | S7 |
+| power, workload | estimate | 204.2 mW, 171.3 mW in memories | 204.2 mW | 204.2 mW | S7 |
+| DRC | no class beyond a stock block's | 0 beyond stock, on 111 of 551 windows | same | same | S7 |
+| LVS | clean | clean; metal and vias traced to the cells' pins, no deck in the kit | same | same | S7 |
+| router violations | none | 0 | 0 | 0 | S7 |
+| equivalence with the RTL | proved | proved; in `rtl` 624 of 67,681 compare points on 20,000 random cycles | proved against the patched RTL; 627 of 67,681 on random cycles | proved against the patched RTL; 78 of 67,687 on random cycles | S7, `make eco1-equiv`, `make eco2-equiv` |
+| scan chains | 16, shift through every chain | 16 of 16 | 16 of 16 | 16 of 16, chain 15 at 579 flops | own checks in S7 |
+| outputs after reset from unknown state | none unknown | every output known | every output known | every output known | own checks in S7 |
 
 Power and IR drop are estimates, since the memories' power is the specified
 3.0 and 1.8 mW and their Liberty is typical only. The own clock measure and
@@ -96,13 +84,18 @@ none, and eco2's two flops bring `clk_fabric` from 583 to 585 sinks.
 
 ### Release 1.0
 
-- Commit built by the release run: `2f3a568` (S6). Commits after it change
-  the sign-off script's own-check steps (`7379be8`), add the record row
-  `eco_size` (`b9f4704`) and the documents; no layout input.
-- Verdicts: `sre` SIGNOFF PASS; `sre_eco1` SIGNOFF FAIL on record alone;
-  `sre_eco2` SIGNOFF FAIL on record alone. Own checks: 16 of 16 steps
-  passed when run apart on S6's build folder.
-- Run records: `runs/signoff.rst` (S5, S6, the record rows),
+- Commit built by the release run: `1ff3902` (S7, 2026-12-23). The commits
+  after it change documents and rewrite eco2's testbench patch as a plain
+  diff (`6b49393`), which gives a byte-identical patched tree; no input of
+  the layouts or of the sign-off checks changed.
+- Verdicts: `sre` SIGNOFF PASS, `sre_eco1` SIGNOFF PASS, `sre_eco2`
+  SIGNOFF PASS, each with `--release`. Own checks in the same run: 13 of 13
+  passed (the base's floorplan check; for each of the three the route check,
+  the scan shift through all 16 chains, the four-state reset simulation and
+  the equivalence of the final netlist with its RTL).
+- GDS of the release: `build/sre/final.gds`, `build/sre_eco1/final.gds` and
+  `build/sre_eco2/final.gds`, as `make signoff` writes them (not committed).
+- Run records: `runs/signoff.rst` (S5, S6, S7, the record rows),
   `runs/eco1.rst`, `runs/eco2.rst`, `runs/views.rst`, `runs/paths.rst`,
   `runs/hold.rst`.
 - Views: `make views`, `make views-eco1`, `make views-eco2` write, into
@@ -139,8 +132,10 @@ the outline is the 1.5:1 die that 56% utilization gives, die 282.096 x
   islands, clock tree with the memories clocked ahead, routing, fill and GDS.
 - Hold buffers cut from 11,176 to 4,610 (`runs/hold.rst`), with the map
   merge margin kept for the first change (`runs/paths.rst`).
-- The base: SIGNOFF PASS at netlist freeze (S5) and again with `--release`
-  in the release run (S6).
+- The base: SIGNOFF PASS at netlist freeze (S5) and with `--release` in
+  the release runs S6 and S7.
+- Both revisions: SIGNOFF PASS with `--release` in the release run S7,
+  with their own checks passing in the same run.
 - Both functional changes: specified (`doc/interface.rst`, Revisions),
   reviewed (`doc/design_review.rst`), patched (`eco/`), tested (each
   revision's testbench passes its 12 runs on the patched RTL and fails on the
@@ -157,10 +152,6 @@ the outline is the 1.5:1 die that 56% utilization gives, die 282.096 x
 
 ### Open
 
-- Release sign-off of the two revisions. In S6, `sre_eco1` and `sre_eco2` failed
-  only `record`, on the missing row `eco_size`, which is now recorded. One
-  `make signoff` of the present commit from a clean checkout has to give
-  SIGNOFF PASS for all three names, with the own checks, in one run.
 - The read-back of the views (`make views-check`, and `views-check-eco1`,
   `views-check-eco2`) fails: 3 ports at SS and 11 at FF differ from the flat
   timing by more than 5 ps in each revision, from the resets' latency-free
@@ -170,8 +161,10 @@ the outline is the 1.5:1 die that 56% utilization gives, die 282.096 x
   which simulates without assertions; the assertion `granted` reports it in
   three runs (`tb/README.rst`). Two more survivors are proved equivalent in
   `tests/mutants`.
-- The testbench's 12 runs take 37 to 45 s in Verilator, against sign-off's
-  guide of 40 s.
+- The testbench's 12 runs took 22.9 s (base), 21.6 s (eco1) and 33.2 s
+  (eco2) together by sign-off's measure in S7, under its guide of 40 s.
+  Earlier measurements gave 37 to 45 s; why they differ was not looked
+  into, so the margin to the guide is not settled.
 - The IR margin is 0.36 points, worst at map bank 5's register file.
 
 ## Using it
