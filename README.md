@@ -145,8 +145,9 @@ the outline is the 1.5:1 die that 56% utilization gives, die 282.096 x
 - `make signoff` builds all three layouts and signs off each with
   `--release`, followed by its own checks; `make check` also applies both
   changes, proves them and runs `lock`, `design` and `bench` on both
-  revisions' configurations. `.ci/run` in a clean clone of commit `b9f4704` with an
-  empty build folder and no home folder passed all 17 steps in 30 minutes.
+  revisions' configurations. `.ci/run` in a clean clone of commit `0780551` with an
+  empty build folder and an empty home folder passed all 17 steps in 21.5
+  minutes, the eco2 bench with the rewritten patch among them.
 - Hand-off views of all three revisions and their read-back
   (`runs/views.rst`), and the integration note (`doc/integration.rst`).
 
