@@ -185,6 +185,60 @@ the west through the memories to the MAC pins in the east.
 * The intake sits at the west end of the middle band, beside the demodulator
   pins.
 
+Port buffers
+------------
+
+Every data input drives exactly one buffer, and every output that switches is
+driven by exactly one. Placement inserts these buffers before global
+placement, puts each on the core row nearest to its pin and fixes it there
+(``flow/ports.tcl``). The port net is then a stub of 2 to 4 um, and the long
+wire lies behind the buffer, inside the timing model's arcs. A top sees each
+input as a small pin capacitance without wire resistance, and each output as
+a buffer next to the pin. The buffers and their port nets are marked
+dont_touch, so that no repair resizes a buffer or adds a load to a port net.
+The clock-tree stage, the final stage and both change scripts stop with an
+error when a port net holds anything but its port and its buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - cell
+     - reason
+   * - inputs with fewer than 16 loads
+     - ``BUFx4_ASAP7_75t_L``
+     - the same input capacitance as ``BUFx2`` (0.53 fF at SS) and twice its
+       drive for the wire behind it
+   * - inputs with 16 loads or more (``scan_en``, ``dmd_slot_valid``)
+     - ``BUFx8_ASAP7_75t_L``
+     - the root of the buffer tree that repair builds behind it, at 0.82 fF
+   * - ``mac_*`` outputs
+     - ``BUFx4_ASAP7_75t_L``
+     - the specified load of 8 fF
+   * - other outputs
+     - ``BUFx2_ASAP7_75t_L``
+     - the specified load of 4 fF
+   * - ``ahb_hresp``, ``scan_out[15:0]``
+     - ``BUFx2_ASAP7_75t_L`` from synthesis, kept
+     - the response is tied low, and each scan output is joined to its chain
+       after global placement
+
+The 31 inputs that the block does not read (the unused address, size and
+transfer-type bits and ``dmd_ctrl_data[63:39]``) have no buffer, because
+nothing would load it. The two clock inputs drive the clock trees. The scan
+inputs' buffers stand at their pins from placement on and feed their chains
+once the chains are stitched.
+
+The route check holds each layout to two bars, from the final stage's port
+report (``final_ports.rpt``). A buffer must lie within 5.0 um of its pin,
+measured from the pin's centre to the cell's centre. The core edge is 2.16 um
+inside the die, and where pins are dense a buffer goes one row further in or
+a few sites aside. An input's capacitance, wire and cell pin at the larger of
+the two corners from the final extraction, must be at most 2.0 fF. That is a
+stub of under 5 um (about 0.2 fF and a few ohms a micron) and the largest
+buffer pin (0.98 fF at FF). Its RC adds well under 0.1 ps, so the model's
+lumped pin capacitance describes it exactly enough.
+
 Size and lane count
 -------------------
 

@@ -11,26 +11,9 @@ set dbu [$block getDbUnitsPerMicron]
 # the flow leaves the test controls free, so that the shift paths get hold repair; sign-off holds them in each mode
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# every data input drives buffers or inverters alone, which the repairs in placement can undo, so that sign-off
-# finds one at each port that switches; dont_touch keeps them through the repairs below
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [string match scan_in* [$bterm getName]]} continue
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} continue
-  if {[$bterm getName] in {clk_core clk_fabric}} continue
-  set repeaters [lmap pin [$net getITerms] {
-    expr {[regexp {^(BUF|INV)} [[[$pin getInst] getMaster] getName]] ? [[$pin getInst] getName] : [continue]}
-  }]
-  if {[llength $repeaters] == [llength [$net getITerms]]} {
-    lappend port_buffers {*}$repeaters
-    continue
-  }
-  set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer -net_name port_net]
-  lappend port_buffers [get_full_name $buffer]
-  puts "input buffer [get_full_name $buffer] for [$bterm getName]"
-}
-set_dont_touch $port_buffers
+# placement fixed a buffer at each port; its net must still hold the port and the buffer alone
+source $::env(FLOW_DIR)/ports.tcl
+check_port_nets
 
 # electrical repair of the new nets
 estimate_parasitics -placement
@@ -126,10 +109,10 @@ dict for {memory entries} $memories {
 }
 detailed_placement
 
-# scan chains along the built tree, with a buffer at each scan input
+# scan chains along the built tree, from the scan ports' buffers
 source $::env(FLOW_DIR)/scan_stitch.tcl
-set_dont_touch [get_cells scan_in_buffer*]
 detailed_placement
+check_port_nets
 
 # port budgets follow the tree
 set ::clock_tree_built 1

@@ -97,6 +97,11 @@ report_design_area > $reports/final_area.rpt
 report_vt_mix $reports/final_vt.rpt
 report_power -scene slow > $reports/final_power.rpt
 
+# port buffers and the extracted port nets, for the route check and the integration note
+source $::env(FLOW_DIR)/ports.tcl
+check_port_nets
+write_port_report $reports/final_ports.rpt
+
 # and with the test controls free, for the shift paths
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_corner_slack final_test_free $reports/final_slack_test_free.rpt

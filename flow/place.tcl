@@ -5,8 +5,9 @@ source $::env(FLOW_DIR)/rc.tcl
 source $::env(FLOW_DIR)/reports.tcl
 set reports $::env(REPORTS_DIR)
 
-# global placement with timing
-buffer_ports
+# port buffers at their pins, then global placement with timing
+source $::env(FLOW_DIR)/ports.tcl
+insert_port_buffers $reports/place_port_buffers.rpt
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 source $::env(FLOW_DIR)/spares.tcl
 

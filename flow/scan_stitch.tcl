@@ -99,35 +99,23 @@ foreach entry [lsort -integer -index 1 $port_order] {
 }
 dict set chains 15 [list clk_fabric [serpentine [leaf_groups [dict get $leaves clk_fabric]]]]
 
-# the scan input gets a buffer beside its pin, as every other input has one
+# the scan ports' buffers stand at their pins since placement; the output's was tied low by synthesis
 proc input_buffer {chain} {
-  global block db
-  set bterm [$block findBTerm scan_in\[$chain\]]
-  set port_net [$bterm getNet]
-  if {$port_net eq "NULL"} {
-    set port_net [odb::dbNet_create $block scan_in\[$chain\]]
-    $bterm connect $port_net
+  global block
+  set buffer [port_buffer [$block findBTerm scan_in\[$chain\]]]
+  if {$buffer eq "NULL"} {
+    error "scan_in\[$chain\] has no input buffer"
   }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_in_buffer$chain]
-  set core [$block getCoreArea]
-  set box [$bterm getBBox]
-  $buffer setLocation [expr {max([$core xMin], min([$core xMax] - 2000, [$box xMin]))}] [$core yMin]
-  $buffer setPlacementStatus PLACED
-  set wire [odb::dbNet_create $block scan_in_wire$chain]
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $wire
-  return $wire
+  return [[$buffer findITerm Y] getNet]
 }
 
-# the scan output already has a buffer from placement, which synthesis tied low
 proc output_buffer {chain} {
   global block
-  set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
-  set driver [$port_net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  set buffer [port_buffer [$block findBTerm scan_out\[$chain\]]]
+  if {$buffer eq "NULL"} {
     error "scan_out\[$chain\] has no output buffer"
   }
-  return [[$driver getInst] findITerm A]
+  return [$buffer findITerm A]
 }
 
 # ties that are left without a load
@@ -176,8 +164,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   set output_pin [output_buffer $chain]
   set tie_net [$output_pin getNet]
+  [$output_pin getInst] setDoNotTouch 0
   $output_pin disconnect
   $output_pin connect $previous
+  [$output_pin getInst] setDoNotTouch 1
   remove_idle_tie $tie_net
 
   set line [format "chain %2d  %-10s %5d flops  %8.1f um between flops  %4d links between leaves  first %s  last %s" \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the final layout's reports to the router, slack, clock, scan and threshold-mix targets."""
+"""Hold the final layout's reports to the router, slack, clock, scan, threshold-mix and port targets."""
 
 import argparse
 import os
@@ -12,6 +12,8 @@ CHAIN_LENGTH_SPREAD = 0.02
 INSERTION_LIMIT = 380.0
 SKEW_LIMIT = 60.0
 MEMORIES = 24
+PORT_BUFFER_DISTANCE = 5.0
+PORT_CAPACITANCE_LIMIT = 2.0
 
 
 class Report:
@@ -138,6 +140,42 @@ def check_vt(report):
                  f"{counts['SL']} of {sum(counts.values())} cells ({share:.1f}%), at most {SLVT_SHARE_LIMIT:.0f}%")
 
 
+# one buffer at each port, next to its pin, and the capacitance that a top drives into each input
+def check_ports(report):
+    lines = report.lines("ports", "final_ports.rpt")
+    if lines is None:
+        return
+    if not lines or not lines[0].startswith("port "):
+        report.check("ports", False, "no header line")
+        return
+    rows = []
+    for line in lines[1:]:
+        words = line.split()
+        if len(words) != 9 or words[1] not in ("in", "out"):
+            report.check("ports", False, f"unread line: {line}")
+            continue
+        rows.append(words)
+    unread = [words[0] for words in rows if words[1] == "in" and words[2] == "-" and words[4] == "0"]
+    missing = [words[0] for words in rows if words[2] == "-" and words[0] not in unread]
+    report.check("ports/buffers", not missing and len(rows) > len(unread),
+                 f"{len(rows) - len(unread)} ports with a buffer, {len(unread)} inputs without a load, "
+                 f"{len(missing)} without a buffer {' '.join(missing[:8])}")
+    buffered = [words for words in rows if words[2] != "-"]
+    if not buffered:
+        return
+    shared = [words[0] for words in buffered if words[4] != "1"]
+    report.check("ports/nets", not shared, f"{len(shared)} port nets with more than their buffer {' '.join(shared[:8])}")
+    farthest = max(buffered, key=lambda words: float(words[5]))
+    report.check("ports/distance", float(farthest[5]) <= PORT_BUFFER_DISTANCE,
+                 f"farthest buffer {farthest[5]} um from {farthest[0]} (at most {PORT_BUFFER_DISTANCE})")
+    inputs = [words for words in buffered if words[1] == "in"]
+    if inputs:
+        largest = max(inputs, key=lambda words: float(words[8]))
+        report.check("ports/capacitance", float(largest[8]) <= PORT_CAPACITANCE_LIMIT,
+                     f"largest input {largest[8]} fF at {largest[0]}, wire {largest[6]} and pin {largest[7]} fF "
+                     f"(at most {PORT_CAPACITANCE_LIMIT} fF)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports")
@@ -148,6 +186,7 @@ def main():
     check_clock(report)
     check_scan(report)
     check_vt(report)
+    check_ports(report)
     print(f"{report.failed} route checks failed")
     return 1 if report.failed else 0
 

@@ -1,4 +1,4 @@
-"""Deliberate test bug: writes final reports with a clock skew, a scan chain and a threshold mix off their targets."""
+"""Deliberate test bug: writes final reports with a clock skew, a scan chain, a threshold mix or a port buffer off their targets."""
 
 import os
 import re
@@ -27,5 +27,14 @@ elif kind == "scan":
 elif kind == "vt":
     path = os.path.join(folder, "final_vt.rpt")
     open(path, "w").write("L     60000  59.4 %\nR       100   0.1 %\nSL    40900  40.5 %\n")
+elif kind == "ports":
+    path = os.path.join(folder, "final_ports.rpt")
+    lines = open(path).read().splitlines()
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[0] == "mac_res_valid":
+            words[5] = "38.50"
+            lines[index] = " ".join(words)
+    open(path, "w").write("\n".join(lines) + "\n")
 else:
     sys.exit(f"unknown kind {kind}")
