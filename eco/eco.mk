@@ -32,7 +32,7 @@ $(addsuffix -equiv,$(ECO_REVISIONS)): %-equiv: %-synth
 
 ifdef ECO_NAME
 ECO_DIR = build/sre_$(ECO_NAME)
-ECO_INPUTS = $(SDC_FILE) flow/load_corners.tcl flow/rc.tcl flow/reports.tcl flow/eco.tcl flow/$(ECO_NAME).tcl \
+ECO_INPUTS = $(SDC_FILE) flow/load_corners.tcl flow/rc.tcl flow/reports.tcl flow/ports.tcl flow/eco.tcl flow/$(ECO_NAME).tcl \
   $(ECO_BASE_DIR)/final.def
 
 .PHONY: eco-stage

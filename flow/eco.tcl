@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load_corners.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/ports.tcl
 set reports $::env(REPORTS_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -93,6 +94,9 @@ proc eco_cell {master name near} {
 # pins changed or moved are taken out and routed again
 proc eco_finish {changed_nets} {
   global block base_cells base_places reports platform
+
+  # a change reaches a port only through the buffer at its pin
+  check_port_nets
 
   # no design-wide repair here: on global-route parasitics the base's paths read a few ps worse than on its
   # extracted wires, and hold repair then buffered 530 of them in a change that touched nothing. A change sizes
@@ -222,6 +226,8 @@ proc eco_finish {changed_nets} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/final_electrical.rpt
   report_design_area > $reports/final_area.rpt
   report_vt_mix $reports/final_vt.rpt
+  check_port_nets
+  write_port_report $reports/final_ports.rpt
   unset_case_analysis [get_ports {scan_en test_mode}]
   report_corner_slack final_test_free $reports/final_slack_test_free.rpt
 }

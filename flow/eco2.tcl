@@ -33,9 +33,12 @@ proc expect {inst pattern} {
   return $inst
 }
 
-# a pin moved onto a net; the wires of the old and the new net are routed again
+# a pin moved onto a net; the wires of the old and the new net are routed again. A port buffer is kept from
+# repair by dont_touch, which also bars its pins from moving, so it is lifted for the move.
 proc attach {inst pin net} {
   global changed_nets
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   set term [$inst findITerm $pin]
   set old [$term getNet]
   if {$old ne "NULL"} {
@@ -44,6 +47,7 @@ proc attach {inst pin net} {
   }
   $term connect $net
   lappend changed_nets $net
+  $inst setDoNotTouch $kept
 }
 
 # the spare gates of the island beside the register block are fixed cells whose inputs sit on the island's tie
@@ -107,27 +111,49 @@ if {[pin_net [register u_cfg.stat_short] QN] ni [list [pin_net $short_and_reset 
 }
 set short_and_reset [[$short_and_reset findITerm Y] getNet]
 
-# write data bit 1, past the port's inverter pair
-set data_net [[$block findBTerm {ahb_hwdata[1]}] getNet]
+# the buffer that placement fixed at a port's pin; the change reaches the port only through it
+proc port_cell {name} {
+  global block
+  set buffer [port_buffer [$block findBTerm $name]]
+  if {$buffer eq "NULL"} { error "$name has no buffer at its pin" }
+  return $buffer
+}
+
+# the cell that drives a net, past the buffers that repair put in front of it
+proc logic_driver {net} {
+  set inst [driver_of $net]
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set inst [driver_of [pin_net $inst A]]
+  }
+  return $inst
+}
+
+# write data bit 1, from its port buffer past single buffers and inverters, up to the first net of the port's
+# polarity that reaches logic
+set data_net [pin_net [port_cell {ahb_hwdata[1]}] Y]
 set parity 0
 while 1 {
-  set repeaters {}
+  set loads {}
   foreach pin [$data_net getITerms] {
-    if {[$pin isInputSignal] && [string match INV* [[[$pin getInst] getMaster] getName]]} { lappend repeaters [$pin getInst] }
+    if {[$pin isInputSignal]} { lappend loads [$pin getInst] }
   }
-  if {$parity == 0 && [llength $repeaters] < [llength [$data_net getITerms]]} break
-  if {[llength $repeaters] != 1} { error "write data bit 1: [llength $repeaters] inverters on [$data_net getName]" }
-  set data_net [pin_net [lindex $repeaters 0] Y]
-  set parity [expr {1 - $parity}]
+  set master [expr {[llength $loads] == 1 ? [[[lindex $loads 0] getMaster] getName] : ""}]
+  if {[regexp {^(BUF|INV)} $master -> kind]} {
+    set data_net [pin_net [lindex $loads 0] Y]
+    if {$kind eq "INV"} { set parity [expr {1 - $parity}] }
+    continue
+  }
+  if {$parity != 0} { error "write data bit 1: [llength $loads] loads on the inverted net [$data_net getName]" }
+  break
 }
 set write_data $data_net
 
-# output buffers of irq and read data bit 1, and the read qualifier of that bit
-set irq_buffer [expect [driver_of [[$block findBTerm irq] getNet]] BUF*]
+# port buffers of irq and read data bit 1, and the read qualifier of that bit
+set irq_buffer [port_cell irq]
 set irq_base [pin_net $irq_buffer A]
-set read_buffer [expect [driver_of [[$block findBTerm {ahb_hrdata[1]}] getNet]] BUF*]
+set read_buffer [port_cell {ahb_hrdata[1]}]
 set read_base [pin_net $read_buffer A]
-set not_read [pin_net [expect [driver_of $read_base] AOI21*] B]
+set not_read [pin_net [expect [logic_driver $read_base] AOI21*] B]
 
 # new flops on the clock leaf and scan enable of irq_status
 set clock_leaf [pin_net $irq_status CLK]
