@@ -8,6 +8,8 @@ import sys
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;")
 REFERENCE = re.compile(r"\s*-reference_pin \[get_pins \{([^}]+)\}\]")
 PORT_DELAY = re.compile(r"^(set_input_delay|set_output_delay) (\S+) (.*)$")
+RESET_BOUND = re.compile(r"^set_max_delay \S+ -ignore_clock_latency -(?:rise|fall)_to \[get_pins \$sre_instance/(\w+)\]$")
+INSTANCE = "block"
 
 
 class ConstraintError(Exception):
@@ -95,12 +97,48 @@ def port_delay(command, arrivals):
     return result
 
 
-def wrapper_constraints(sdc, arrivals):
-    """The block's written constraints, for the same ports on the wrapper."""
+def read_reset_bounds(file):
+    """The reset view's bounds at the model's pins, as lines to apply unchanged, and the ports they bound."""
     lines = []
+    ports = set()
+    for command in joined_commands(file):
+        if command.startswith("#"):
+            continue
+        match = RESET_BOUND.match(command)
+        if not match:
+            raise ConstraintError(f"{file}: unreadable reset bound: {command}")
+        ports.add(match.group(1))
+        lines.append(command)
+    if not lines:
+        raise ConstraintError(f"{file} holds no reset bound")
+    return lines, ports
+
+
+def is_reset_bound(command, resets):
+    """Whether a written command is the block's own bound on reset wires, which the reset view replaces."""
+    if not command.startswith("set_max_delay") or "-ignore_clock_latency" not in command.split():
+        return False
+    if re.search(r"\s-(to|through)\b", command) or "-from" not in command.split():
+        return False
+    ports = set(re.findall(r"\[get_ports \{([^}]+)\}\]", command))
+    if not ports or not ports & resets:
+        return False
+    if not ports <= resets or re.search(r"\[get_(clocks|pins|cells|nets)\b", command):
+        raise ConstraintError(f"a bound on reset and other objects, which the reset view can't replace: {command}")
+    return True
+
+
+def wrapper_constraints(sdc, arrivals, reset_lines, resets):
+    """The block's written constraints, for the same ports on the wrapper, with the reset view's bounds in
+    place of the block's own."""
+    lines = []
+    replaced = set()
     for command in joined_commands(sdc):
         name = command.split()[0]
         if command.startswith("#") or name == "current_design":
+            continue
+        if is_reset_bound(command, resets):
+            replaced |= set(re.findall(r"\[get_ports \{([^}]+)\}\]", command))
             continue
         if name in ("set_input_delay", "set_output_delay"):
             lines.extend(port_delay(command, arrivals))
@@ -111,6 +149,10 @@ def wrapper_constraints(sdc, arrivals):
         if re.search(r"\[get_(pins|cells|nets)\b", command):
             raise ConstraintError(f"names an object inside the block, which the wrapper lacks: {command}")
         lines.append(command)
+    if replaced != resets:
+        raise ConstraintError(f"the block's constraints bound no reset wire of {', '.join(sorted(resets - replaced))}")
+    lines.append(f"set sre_instance {INSTANCE}")
+    lines.extend(reset_lines)
     return lines
 
 
@@ -120,7 +162,7 @@ def wrapper_netlist(module, wrapper, ports):
         width = "" if msb is None else f" [{msb}:{lsb}]"
         lines.append(f"  {direction}{width} {name};")
     connections = ", ".join(f".{port[1]}({port[1]})" for port in ports)
-    lines.append(f"  {module} block ({connections});")
+    lines.append(f"  {module} {INSTANCE} ({connections});")
     lines.append("endmodule")
     return lines
 
@@ -131,6 +173,7 @@ def main():
     parser.add_argument("--module", required=True)
     parser.add_argument("--sdc", required=True, help="the block's constraints as written by its flat session")
     parser.add_argument("--reference", required=True, help="early and late clock arrival of each reference register")
+    parser.add_argument("--resets", required=True, help="the reset view: bounds at the model's reset pins")
     parser.add_argument("--verilog-out", required=True)
     parser.add_argument("--sdc-out", required=True)
     args = parser.parse_args()
@@ -138,13 +181,15 @@ def main():
     try:
         ports = read_ports(args.netlist, args.module)
         arrivals = read_references(args.reference)
-        constraints = wrapper_constraints(args.sdc, arrivals)
+        reset_lines, resets = read_reset_bounds(args.resets)
+        constraints = wrapper_constraints(args.sdc, arrivals, reset_lines, resets)
         netlist = wrapper_netlist(args.module, f"{args.module}_wrapper", ports)
     except (ConstraintError, OSError, ValueError) as error:
         print(f"view_wrapper: {error}", file=sys.stderr)
         return 1
 
-    source = f"generated-by: scripts/view_wrapper.py from {args.netlist}, {args.sdc} and {args.reference}"
+    source = (f"generated-by: scripts/view_wrapper.py from {args.netlist}, {args.sdc}, {args.reference} "
+              f"and {args.resets}")
     with open(args.verilog_out, "w") as out:
         out.write(f"// {source}\n" + "\n".join(netlist) + "\n")
     with open(args.sdc_out, "w") as out:
