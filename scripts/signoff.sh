@@ -1,6 +1,6 @@
 #!/bin/bash
 # the whole sign-off of the release: the base and both changed revisions built to GDS, the sign-off
-# command on each layout in turn, and the project's own checks on each
+# command on each layout in turn, and the project's own checks on each, its views and their read-back included
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-steps
@@ -60,6 +60,15 @@ for name in $names; do
     step "scan-$eco" make scan-sim BUILD_DIR="build/$name"
     step "reset-$eco" make reset-sim BUILD_DIR="build/$name"
     step "equiv-$eco" make "$eco-equiv"
+  fi
+
+  # hand-off views of the layout and their read-back against the flat block
+  if [ "$name" = sre ]; then
+    step views make views
+    step views-check make views-check
+  else
+    step "views-$eco" make "views-$eco"
+    step "views-check-$eco" make "views-check-$eco"
   fi
 done
 
