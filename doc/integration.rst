@@ -416,6 +416,58 @@ core handshake outputs were low for the first 256 core cycles, and
 ``dmd_ctrl_ready`` and ``mac_req_ready`` were high 2,048 core cycles after
 the release.
 
+Reset bounds at the model's pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A top that times the block by its timing model must not bound the resets by
+the block's 813.8 ps. The model turns each reset into a recovery arc against
+its clock pin, and that arc already has the block's clock latency at the
+synchronizers taken off. A bound with ``-ignore_clock_latency`` never adds
+the latency back, so the bound at the model's pin is the block's bound less
+that latency, at each corner. It applies to the release alone, the rising
+edge at the pin, and counts from the top's reset source. The hold of both
+resets stays a false path.
+
+The bounds are written with the views as ``sre_resets_slow.sdc`` and
+``sre_resets_fast.sdc`` (``flow/views_resets.tcl``). A top sets
+``sre_instance`` to the name of its instance of the block and reads the file
+of the corner it times. The values below come from the current base layout
+(``build/sre/final.odb``, written by the flow of commit ``62b0ca3``), whose
+SS file holds these lines::
+
+    set_max_delay 570.249 -ignore_clock_latency -rise_to [get_pins $sre_instance/rst_core_n]
+    set_max_delay 657.939 -ignore_clock_latency -rise_to [get_pins $sre_instance/rst_fabric_n]
+
+.. list-table:: Reset bounds at the model's pins, current base layout
+   :header-rows: 1
+
+   * - reset
+     - corner
+     - clock latency taken off
+     - bound at the pin
+   * - ``rst_core_n``
+     - SS
+     - 243.551 ps
+     - 570.249 ps
+   * - ``rst_fabric_n``
+     - SS
+     - 155.861 ps
+     - 657.939 ps
+   * - ``rst_core_n``
+     - FF
+     - 164.013 ps
+     - 649.787 ps
+   * - ``rst_fabric_n``
+     - FF
+     - 107.155 ps
+     - 706.645 ps
+
+The latency is counted from the block's clock pin, driven as the constraints
+drive it, to the clock pin of the synchronizer flop that sets the model's
+arc. A top whose clock reaches the pin with another slew sees a slightly
+different arc, by about 0.2 ps for each picosecond of slew at SS. The bounds
+change with every layout and are written again with its views.
+
 Scan
 ----
 
@@ -516,10 +568,15 @@ targets take as it is and never rebuild.
 Each folder holds the layout (``sre.gds``), the netlist without fill and taps
 (``sre.v``), the abstract (``sre.lef``), the timing models and parasitics at
 SS and FF (``sre_slow.lib``, ``sre_fast.lib``, ``sre_slow.spef``,
-``sre_fast.spef``) and the constraints of each mode (``sre_func.sdc``,
-``sre_shift.sdc``). The port delays in these constraints name the reference
-register that stands for the mean clock arrival, so a top that times the
-block by its model turns them into numbers with that register's arrival at
-each corner. ``make views-check`` compares the models' port slacks with the
-flat block, and ``runs/views.rst`` gives its result, the ports where the two
-differ and what a top must allow for them.
+``sre_fast.spef``), the constraints of each mode (``sre_func.sdc``,
+``sre_shift.sdc``) and the reset bounds at the model's pins
+(``sre_resets_slow.sdc``, ``sre_resets_fast.sdc``, see Resets). The port
+delays in the mode constraints name the reference register that stands for
+the mean clock arrival, so a top that times the block by its model turns them
+into numbers with that register's arrival at each corner. ``make
+views-check`` compares the models' port slacks with the flat block, with the
+reset bounds applied as a top applies them, and ``runs/views.rst`` gives its
+result, the ports where the two differ and what a top must allow for them.
+The model's early arcs to the read-data outputs ``ahb_hrdata`` can be up to
+12 ps faster than the block at FF, so a top sees less hold slack there than
+the block has.

@@ -38,6 +38,9 @@ release run rebuilt byte for byte).
    * - ``sre_func.sdc``, ``sre_shift.sdc``
      - constraints of each mode, as the built tree resolves them
      - ``flow/views_sdc.tcl`` with ``MODE=func`` or ``shift``, ``write_sdc``
+   * - ``sre_resets_slow.sdc``, ``sre_resets_fast.sdc``
+     - bounds on the resets at the model's pins, at SS and at FF
+     - ``flow/views_resets.tcl`` with ``CORNER=slow`` or ``fast``
 
 Building
 --------
@@ -66,6 +69,27 @@ therefore name the reference register that ``at_mean_arrival`` chose
 ``u_regs.g_thr[6].word[29]$_SDFF_PP0_/CLK`` for ``clk_fabric`` on R4). A
 top that times the block by its model must turn these into numbers with the
 register's clock arrival at each corner, as the check below does.
+
+The reset bounds are written in a session of their own for each corner,
+which reads the final database, the corner's SPEF and
+``constraints/func.sdc`` as the flat block is timed. The constraints bound
+each reset wire by ``set_max_delay -ignore_clock_latency`` from its port. The
+model turns that wire into a recovery arc against the clock pin and takes the
+block's clock latency at the synchronizers off it, and a top's bound with
+``-ignore_clock_latency`` never adds it back. The session finds each reset's
+paths to its synchronizer flops and the early clock arrival at each flop,
+less the clock port's own arrival, which is the delay of the driving cell
+that the model leaves out. The model keeps the flop with the least slack plus
+latency, so the latency it took off is that flop's latency plus the slack it
+has over the worst flop. The session writes the block's bound less that
+latency as a ``set_max_delay -ignore_clock_latency -rise_to`` on the model's
+pin, on the transition that the flat paths end with, with a comment line per
+reset that names the flop and the latency. On the current base layout (flow
+of commit ``62b0ca3``) the worst flop also sets the arc at SS for both resets
+and at FF for ``rst_fabric_n``. At FF ``u_core_reset.stage$_DFF_PN0_`` sets
+the arc of ``rst_core_n`` with 0.031 ps of slack over the worst flop
+``u_core_reset.rst_n$_DFF_PN0_``. The values are in ``doc/integration.rst``
+(Resets). Each session took 3 to 5 s.
 
 .. list-table:: Run times, 4 threads, from ``views/logs/times.txt``
    :header-rows: 1
@@ -191,7 +215,10 @@ gave the same extremes within 0.05 ps (least -5.56, -5.61 and -5.56 ps at
 ``dmd_slot_num[6]`` at FF) and the same 3 ports at SS and 11 at FF beyond
 5 ps, in each revision.
 
-The check fails at both corners. The misses have three causes.
+On R4 the check failed at both corners, and the misses had three causes.
+The reset view below mends the first. The second is left to the port
+buffers, which are being moved to their pins. The third is explained below
+and remains.
 
 - Reset inputs. The model turns each reset input into a setup arc against
   its clock pin, whose value is the wire delay less the block's clock latency
@@ -199,8 +226,8 @@ The check fails at both corners. The misses have three causes.
   the reset wire by ``set_max_delay -ignore_clock_latency``, which adds no
   latency at the clock pin, so the latency is taken off but never added back.
   The views read 243 ps (``rst_core_n``) and 156 ps (``rst_fabric_n``) too much
-  slack. A top that bounds the resets in that way must take the block's clock
-  latency off the bound.
+  slack on R4. The reset view now gives the top the block's bound less that
+  latency, and the wrapper applies it in place of the block's own bound.
 - Long port wires at inputs. The model gives each input its whole net as one
   pin capacitance, so the top's driver sees the wire as a lumped load where the
   flat timing sees its resistance as well. On ``dmd_slot_num[2]`` the driving
@@ -211,13 +238,8 @@ The check fails at both corners. The misses have three causes.
   hold slack than the flat block. The hold side is optimistic, so the top
   should keep 6 ps of hold margin on these inputs.
 - Three read-data outputs at FF (``ahb_hrdata[15]``, ``[31]`` and ``[14]``).
-  The views read 7.62, 5.75 and 3.03 ps less hold slack. The model's early
-  rise arc to ``ahb_hrdata[15]`` is 12 ps faster than any path to that port in
-  the flat block, unconstrained ones included. The worst paths of all three
-  start at threshold registers behind their clock gates
-  (``u_regs.g_thr[N].u_gate``), but six other outputs whose worst paths start
-  there agree within 0.4 ps. The cause was not found. The error is on the
-  safe side.
+  The views read 7.62, 5.75 and 3.03 ps less hold slack. The cause is
+  described under Read-data outputs below.
 
 Before the wrapper took this form, two others were tried at SS. The first
 drove each input through a ``BUFx2_ASAP7_75t_L`` instance and kept the derate
@@ -257,13 +279,170 @@ rose from 3 to 4 and the script exited with 1. It also exits with 1 on an
 unreadable slack, a port listed twice, port lists that differ and files of
 different checks.
 
+Current base layout
+~~~~~~~~~~~~~~~~~~~
+
+The figures of this part come from the current base layout
+(``build/sre/final.odb``, written by ``make final THREADS=4`` with the flow
+of commit ``62b0ca3``) and from the views and check of commit ``b72cdbf``
+(``make views``, then ``make views-check``). The wrapper now reads the
+reset bounds of the corner's reset view in place of the block's bound on the
+reset wires. The other ports gave the same extremes and the same misses as
+on R4.
+
+.. list-table:: Views' slack less the flat slack without credit, current base layout
+   :header-rows: 1
+
+   * - corner, check
+     - ports compared
+     - inputs, range (ps)
+     - outputs, range (ps)
+     - within 1 ps
+     - beyond 5 ps
+   * - SS, setup
+     - 460
+     - -5.56 to +0.46
+     - -0.77 to +0.38
+     - 408
+     - 1
+   * - FF, hold
+     - 458
+     - -0.31 to +6.17
+     - -7.62 to +0.16
+     - 402
+     - 11
+
+The ranges now include the two resets, which read 0.38 ps (``rst_core_n``)
+and 0.29 ps (``rst_fabric_n``) less setup slack than the flat block at SS.
+The remainder comes from the clock's slew at the model's pin, which the
+wrapper's driving cell sets against the pin's lumped capacitance. The check
+compares no setup at FF, so the FF bounds were checked once by hand with the
+same flat and wrapper sessions, timing the two resets' setup at FF: 697.38
+and 775.91 ps in the flat block against 697.01 and 775.49 ps through the
+model, 0.37 and 0.42 ps less. At FF the resets' hold is a false path on both
+sides and they are listed without a path, as before. From
+``build/sre/views/check/compare_slow.rpt``::
+
+    views less flat, least -5.56 ps at dmd_slot_num[2], most 0.46 ps at mac_req_period[5]
+    reconvergence credit of the flat timing, most 33.65 ps at scan_out[14]
+    tolerance 5.00 ps: 1 ports beyond it or timed on one side only
+
+    port                     dir          flat      views difference     credit  result
+    dmd_slot_num[2]          input      145.27     139.71      -5.56       0.00  miss
+    rst_core_n               input      589.30     588.92      -0.38       0.00  agrees
+    rst_fabric_n             input      736.80     736.51      -0.29       0.00  agrees
+
+The check still fails, on ``dmd_slot_num[2]`` at SS, on nine long-wire
+inputs and ``ahb_hrdata[15]`` and ``[31]`` at FF. Made again from an empty
+views folder, ``make views`` took 47 s and wrote both reset views byte for
+byte as before, and ``make views-check`` took 10 s.
+
+The revisions were built from this layout by ``SIGNOFF_OWN_ONLY=1
+SIGNOFF_NAMES="sre_eco1 sre_eco2" bash scripts/signoff.sh``, which ran
+``views-eco1``, ``views-check-eco1``, ``views-eco2`` and
+``views-check-eco2`` as its last steps. Both gave the base's result: the
+resets within 0.38 ps at SS, 1 port beyond 5 ps at SS (``dmd_slot_num[2]``,
+-5.61 and -5.56 ps) and 11 at FF (least -7.62 and -7.61 ps at
+``ahb_hrdata[15]``). Their reset bounds differ from the base's by 0.032 ps at
+most (``rst_fabric_n`` at SS in eco2, 657.907 ps).
+
+The reset bounds were seen to fail the check. Written with ``-to`` in place
+of ``-rise_to``, they also bound the assertion, on which the model has no
+arc, and the resets read 28.04 and 93.41 ps too little slack. Without them
+the check gives the R4 misses of 243.17 and 155.57 ps. ``view_wrapper.py``
+exits with 1 on a line of the reset view that is no bound at a model pin and
+on constraints that bound no reset wire that the view names, both tried once.
+
+Read-data outputs
+~~~~~~~~~~~~~~~~~
+
+The model's early arcs to seven of the 64 read-data transitions are faster
+than any path of the flat block. Each early arc of the FF model was set
+against the fastest path of the model's own session with the derates off, at
+no clock slew and no load beyond the port's wire, which is where the model's
+tables begin.
+
+.. list-table:: Early arcs of ``sre_fast.lib`` against the flat timing, current base layout
+   :header-rows: 1
+
+   * - output, edge
+     - model (ps)
+     - flat (ps)
+     - difference (ps)
+   * - ``ahb_hrdata[15]``, rise
+     - 217.83
+     - 229.65
+     - -11.82
+   * - ``ahb_hrdata[31]``, rise
+     - 221.74
+     - 233.26
+     - -11.52
+   * - ``ahb_hrdata[14]``, fall
+     - 200.86
+     - 209.49
+     - -8.62
+   * - ``ahb_hrdata[15]``, fall
+     - 222.79
+     - 226.11
+     - -3.32
+   * - ``ahb_hrdata[30]``, fall
+     - 199.26
+     - 201.50
+     - -2.24
+   * - ``ahb_hrdata[31]``, fall
+     - 226.34
+     - 228.05
+     - -1.71
+   * - ``ahb_hrdata[17]``, fall
+     - 211.23
+     - 211.66
+     - -0.43
+
+The other 183 early arcs agree within 0.02 ps, and the late arcs are 0.08 to
+0.75 ps slower than the flat paths. The model writer marks all 32 read-data
+outputs, and no other port, with an attribute of its own saying that they lie
+behind joined inputs. Synthesis built the read multiplexer from
+``OA332x1``, ``AO332x1`` and ``AO32x1`` gates, many of them with two inputs
+on one net (A2 and A3, B2 and B3, or B1 and B2). The cone of
+``ahb_hrdata[15]`` has five such gates with six joined pairs. The timer by
+default times such inputs as switching together, and it can be set to time
+them one by one. A model written with them timed one by one has all 190 early
+arcs within 0.005 ps of the flat timing done the same way. The difference
+therefore comes from how the model writer times gates with joined inputs. It
+gives these outputs' early arcs less delay than the timer gives any path
+through the same gates, while in the flat block the joined-input timing
+moves the three ports by 0.3 ps at most. The clock gates of the threshold
+registers are not the cause. The fastest paths
+start behind them because the threshold words are most of the multiplexer's
+inputs, and the model with joined-input timing off agrees over the same
+clock paths. Which step of the model writer gives the extra speed was not
+found. A test block of eight flops feeding two ``OA332x1`` gates, one with
+joined inputs, gave the same early arcs in its model as in the timer.
+
+The difference does not depend on the wire in front of the port. The model
+with joined-input timing off agrees with the flat block over the same wires,
+and outputs with as long a wire agree within 0.31 ps (``ahb_hrdata[12]``,
+``ahb_hreadyout`` and ``dmd_ctrl_ready``, with 22.4 to 33.9 ps of wire at
+FF, against 28.5 to 39.3 ps at ``ahb_hrdata[15]`` and ``[31]``). Output
+buffers at the pins leave the multiplexer as it is, so the difference should
+remain, at a size that follows the new slews. Writing the model with
+joined-input timing off is no remedy, since the model and the flat block then
+time the other gates differently. The read-back gave 11 misses at SS, where
+the read-data outputs read up to 9.96 ps too much setup slack
+(``ahb_hrdata[24]``), and 17 at FF, where inputs read up to 8.68 ps too much
+hold slack (``ahb_haddr[11]``). The error of the model as written is on the
+safe side, since the top sees up to 7.62 ps less hold slack at these outputs
+than the block has. The tolerance stays at 5 ps, and ``ahb_hrdata[15]`` and
+``[31]`` stay misses.
+
 Not checked
 -----------
 
-Setup at FF, hold at SS and the shift mode were not compared, nor the
-models' pulse-width, minimum-period, transition and capacitance limits. The
-abstract was read by the wrapper session but not compared with the layout's
-pins or obstructions. The copies of the GDS and the netlist were found equal
+Setup at FF, hold at SS and the shift mode were not compared, apart from the
+resets' setup at FF, which was checked once by hand on the current base
+layout. Nor were the models' pulse-width, minimum-period, transition and
+capacitance limits. The abstract was read by the wrapper session but not
+compared with the layout's pins or obstructions. The copies of the GDS and the netlist were found equal
 to their sources byte for byte. The model sessions warn that
 ``write_timing_model`` leaves out the exceptions with ``-to`` (LPN-0006),
 which are the clock-crossing bounds and false paths. No port showed a
