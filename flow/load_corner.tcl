@@ -22,3 +22,6 @@ foreach vt {LVT RVT SLVT} {
 foreach macro $::env(MACROS) {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
+
+# the timer's settings for views, which name the layout tool and so stand in tools/
+source $::env(VIEW_TIMING_SETTINGS)
