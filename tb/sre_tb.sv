@@ -1067,6 +1067,8 @@ module sre_tb;
       cycles = int'(last_pass_done_cycle - accept_cycle);
       if (figure_id == 1)
         $display("FIGURE selection_cycles_narrow %0d", cycles);
+      else if (figure_id == 2)
+        $display("contended selection %0d cycles", cycles);
       else
         $display("FIGURE selection_cycles %0d", cycles);
       if (cycles > FIGURE_LIMIT)

@@ -358,8 +358,58 @@ def measured_workload(case, pool, figure, second):
 
 # cases
 
+def lane_position(lane, position):
+    # a lane reads table bank lane, then bank lane + 4, one entry a cycle
+    return 8 * (position % 256) + lane + 4 * (position // 256)
+
+
+def contended_record(case, start, bank):
+    # With one subchannel and period 16, every occurrence falls on the same map bank, since the bank is the
+    # subchannel group plus bits 3:1 of the offset.
+    rng = case.rng
+    subchannel = rng.randrange(27)
+    offset = 2 * ((bank - (subchannel >> 2)) % 8) + rng.randrange(2)
+    distance = 16 * rng.randint(8, 60) + (16 - offset) % 16
+    return (start - distance, subchannel, 1, 16, rng.randrange(7))
+
+
+def bank_contention(case):
+    rng = case.rng
+    start = 20100
+    # level 0 for priority 7, the records that take no part
+    rows = flat_rows(30)
+    rows[3][7] = 255
+    case.write_thresholds(rows)
+    case.poll()
+    case.slot(20065)
+    for subchannel in range(27):
+        case.estimate_code(1, subchannel, rng.randint(40, 70))
+    case.slot(20066)
+
+    table = [None] * 2048
+    records = 47
+    for lane in range(4):
+        for index in range(records):
+            bank = 0 if lane == 0 or index == 0 else 2 * lane
+            table[lane_position(lane, index * 512 // records)] = contended_record(case, start, bank)
+    case.comment("2048 records, lane 0 on map bank 0, lanes 1 to 3 on it once and then on banks 2, 4 and 6")
+    for entry in table:
+        if entry is None:
+            count = rng.randint(1, 4)
+            entry = (start - rng.randint(1, 1000), rng.randint(0, 27 - count), count, pick_period(rng), 7)
+        case.control(*entry)
+
+    # Each step of 2 slots in the window start moves every update one bank down.
+    for step in range(8):
+        case.comment(f"map bank {(8 - step) % 8} held by lane 0")
+        case.request(start + 2 * step, 256, 1, 3, 100, figure=2)
+    case.read_summary()
+
+
 def case_workload(case):
-    return measured_workload(case, 27, 0, (100, 4, 6, 20))
+    updates = measured_workload(case, 27, 0, (100, 4, 6, 20))
+    bank_contention(case)
+    return updates
 
 
 def case_narrow(case):
@@ -1219,7 +1269,7 @@ def generate(directory, names=None, report=sys.stdout, revision="base"):
             print(f"{name:12s} lines {case.data_lines():7d}  estimated cycles {case.cycles:7d}  "
                   f"requests {len(case.requests):3d}  beats {sum(beats):5d}", file=report)
             if updates is not None:
-                result = case.requests[-2][6][0]
+                result = case.requests[0][6][0]
                 print(f"{'':12s} map updates {updates} (entries {result.entry_updates}), C {result.candidates}, "
                       f"k {result.threshold}, short {int(result.short)}, survivors {result.survivors}, "
                       f"beats {len(result.beats)}", file=report)

@@ -158,10 +158,11 @@ the outline is the 1.5:1 die that 56% utilization gives, die 282.096 x
   timing by more than 5 ps in each revision, from the resets' latency-free
   bound, long input nets lumped into the model's pin capacitance and three
   AHB read-data outputs (`runs/views.rst`).
-- The crossbar pointer mutant of map bank 1 survives the mutant check,
-  which simulates without assertions; the assertion `granted` reports it in
-  three runs (`tb/README.rst`). Two more survivors are proved equivalent in
-  `tests/mutants`.
+- The crossbar pointer mutant of map bank 1 survived the release runs. The
+  contended map banks of the `workload` run, added after S7, now catch it
+  in the mutant check (`tb/README.rst`). The two survivors left are proved
+  equivalent in `tests/mutants`. No release run has been made with the new
+  case.
 - The testbench's 12 runs took 22.9 s (base), 21.6 s (eco1) and 33.2 s
   (eco2) together by sign-off's measure in S7, under its guide of 40 s.
   Earlier measurements gave 37 to 45 s; why they differ was not looked
