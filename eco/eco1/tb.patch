@@ -40,7 +40,7 @@
  * ``mac_res_valid`` stays high and the beat's fields hold until the beat is
    taken, and ``mac_res_valid`` is never high outside a pass.
  * A pass ends within 20,000 core cycles of its acceptance. A run longer than
-@@ -95,7 +98,11 @@
+@@ -101,7 +104,11 @@
     * - ``+test=history +seed=5``
       - RSSI history ages, strobes during passes, history clears
     * - ``+test=merge +seed=6``
@@ -85,7 +85,7 @@
          expected_q.push_back(expected_beat_t'({next[7:0], next[12:8], next[17:13], next[25:18], next[38:26],
                                                 next[39], next[40], next[45:41], next[46]}));
          pc++;
-@@ -1191,8 +1194,9 @@
+@@ -1193,8 +1196,9 @@
            if (level > int'(map_level[slot][subch])) begin
              map_level[slot][subch] = 5'(level);
              map_mask[slot][subch] = 8'd1 << record.priority_field;

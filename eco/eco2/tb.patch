@@ -179,7 +179,7 @@
        default: handled = 1'b0;
      endcase
    endtask
-@@ -1444,6 +1506,12 @@
+@@ -1446,6 +1508,12 @@
          pass_summaries.push_back({block_status(index), block_counts(index)});
    endtask
  
@@ -192,7 +192,7 @@
    function automatic bit summary_allowed(input logic [31:0] status, input logic [31:0] counts);
      foreach (last_summaries[index])
        if (status[8:0] === last_summaries[index][40:32] && counts === last_summaries[index][31:0])
-@@ -1505,7 +1573,13 @@
+@@ -1507,7 +1575,13 @@
                       summary_text()));
      summary_status = status;
      summary_counts = counts;
@@ -207,7 +207,7 @@
      ahb_read(ADDR_IRQ_STATUS, value);
      if (value !== 32'h0)
        fail($sformatf("%s: IRQ_STATUS %h after its clear", label, value));
-@@ -1664,6 +1738,7 @@
+@@ -1666,6 +1740,7 @@
      passes_before = passes_done;
      last_known = 1'b0;
      last_end_ps = 0.0;
@@ -215,7 +215,7 @@
  
      early_armed = do_core;
      random_request(early_start, early_window, early_count, early_priority_value);
-@@ -1735,6 +1810,7 @@
+@@ -1737,6 +1812,7 @@
          last_known = 1'b1;
          last_summaries = pass_summaries;
          last_end_ps = last_pass_done_ps;
@@ -223,7 +223,7 @@
        end
      end
  
-@@ -1759,6 +1835,7 @@
+@@ -1761,6 +1837,7 @@
        last_known = 1'b1;
        last_summaries = pass_summaries;
        last_end_ps = last_pass_done_ps;
@@ -231,7 +231,7 @@
      end
      early_armed = 1'b0;
  
-@@ -1792,6 +1869,15 @@
+@@ -1794,6 +1871,15 @@
      end else if (status[8:0] !== summary_status[8:0] || counts !== summary_counts)
        fail($sformatf("%s: IRQ_STATUS clear but STATUS %h COUNTS %h, expected %h %h", label, status, counts,
                       summary_status, summary_counts));
@@ -247,7 +247,7 @@
      if (do_fabric) begin
        ahb_read(ADDR_IRQ_ENABLE, value);
        if (value !== 32'h0)
-@@ -1799,13 +1885,15 @@
+@@ -1801,13 +1887,15 @@
        if (irq !== 1'b0)
          fail({label, ": irq high after the fabric reset"});
      end
@@ -264,7 +264,7 @@
      ahb_write(ADDR_IRQ_ENABLE, 32'h1);
      summary_status = status;
      summary_counts = counts;
-@@ -1864,6 +1952,7 @@
+@@ -1866,6 +1954,7 @@
        @(core_drive);
      $display("sre_tb: %0d reset iterations, %0d held passes completed and %0d aborted, %0d requests at a core release, %0d records",
               iterations, held_completed, held_aborted, early_requests, table_q.size());
@@ -272,7 +272,7 @@
    endtask
  
    // wide requests, whose last candidate groups of each slot leave lanes idle
-@@ -1907,7 +1996,7 @@
+@@ -1909,7 +1998,7 @@
          ahb_write(12'h040 + 12'(8 * row + 4 * half), word);
        end
      ahb_write(ADDR_CONFIG, CONFIG_RESET);
@@ -281,7 +281,7 @@
      ahb_write(ADDR_IRQ_ENABLE, 32'h1);
      poll_status();
      model_checkpoint();
-@@ -1919,6 +2008,175 @@
+@@ -1921,6 +2010,175 @@
      end
    endtask
  
@@ -457,7 +457,7 @@
    // main
    task automatic initial_reset();
      core_assert_cycle = 0;
-@@ -1994,6 +2252,7 @@
+@@ -1996,6 +2254,7 @@
      sample_req_ready = 1'b0;
      sample_hreadyout = 1'b0;
      sample_hrdata = 32'b0;
@@ -465,7 +465,7 @@
      result_mode = RES_ALWAYS;
      backpressure_percent = 100;
      last_release = 1'b0;
-@@ -2003,13 +2262,16 @@
+@@ -2005,13 +2264,16 @@
      pass_accept_cycle = 0;
      last_pass_done_cycle = 0;
      last_pass_done_ps = -1.0e15;
@@ -482,7 +482,7 @@
      ahb_busy = 1'b0;
      est_active = 1'b0;
      last_strobe_cycle = -1000;
-@@ -2033,6 +2295,8 @@
+@@ -2035,6 +2297,8 @@
      held_completed = 0;
      held_aborted = 0;
      early_requests = 0;
@@ -491,7 +491,7 @@
      early_armed = 1'b0;
      early_start = 16'b0;
      early_length = 9'b0;
-@@ -2077,8 +2341,10 @@
+@@ -2079,8 +2343,10 @@
        run_resets();
      else
        run_case();
@@ -535,7 +535,7 @@
  * AHB reads equal the expected data under the case's mask.
  * A lane that requests a map bank is granted it within as many cycles as
    there are lanes (4). The testbench does not reach inside the design, so
-@@ -96,7 +98,8 @@
+@@ -97,7 +99,8 @@
       - configuration copies, wait states, interrupt registers, fabric and
         core resets
     * - ``+test=empty +seed=4``
@@ -545,7 +545,7 @@
     * - ``+test=history +seed=5``
       - RSSI history ages, strobes during passes, history clears
     * - ``+test=merge +seed=6``
-@@ -152,6 +155,50 @@
+@@ -178,6 +181,50 @@
  interrupt and summary. Where the copy may or may not have been taken, a
  result may match any configuration that the core can hold.
  
