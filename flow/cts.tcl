@@ -130,7 +130,12 @@ set merge_clocks [get_pins u_map.g_bank*.u_bank.w_data*/CLK]
 set_clock_uncertainty -setup [expr {24.5 + $::env(MERGE_SLACK_LIMIT)}] $merge_clocks
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_clock_uncertainty -setup $merge_clocks
+
+# the registers that data inputs reach keep more hold slack during this repair only (flow/ports.tcl)
+set port_clocks [port_hold_clocks]
+set_clock_uncertainty -hold [expr {8.0 + $::env(PORT_HOLD_MARGIN)}] $port_clocks
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_clock_uncertainty -hold $port_clocks
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_check_placement.rpt
 

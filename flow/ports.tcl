@@ -209,6 +209,25 @@ proc check_port_nets {} {
   }
 }
 
+# the flow reads an input's hold about 6 ps better than sign-off, where the port's reference register arrives early
+# under the derate, so hold repair gives the registers that the data inputs reach PORT_HOLD_MARGIN more uncertainty
+proc port_hold_clocks {} {
+  set data_inputs {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] ni {clk_core clk_fabric rst_core_n rst_fabric_n scan_en test_mode}} {
+      lappend data_inputs $port
+    }
+  }
+  set names {}
+  foreach pin [get_fanout -from $data_inputs -endpoints_only] {
+    set clock [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {$clock ne ""} { lappend names [get_full_name $clock] }
+  }
+  set clocks [get_pins [lsort -unique $names]]
+  puts "input hold: [llength $clocks] registers reached from [llength $data_inputs] data inputs"
+  return $clocks
+}
+
 # wire and cell pin capacitance of a port net at a corner, in fF, from the report of the net; the port's own
 # load from the constraints is left out
 proc port_net_load {net corner} {

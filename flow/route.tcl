@@ -63,7 +63,11 @@ set merge_clocks [get_pins u_map.g_bank*.u_bank.w_data*/CLK]
 set_clock_uncertainty -setup [expr {24.5 + $::env(MERGE_SLACK_LIMIT)}] $merge_clocks
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_clock_uncertainty -setup $merge_clocks
+source $::env(FLOW_DIR)/ports.tcl
+set port_clocks [port_hold_clocks]
+set_clock_uncertainty -hold [expr {8.0 + $::env(PORT_HOLD_MARGIN)}] $port_clocks
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_clock_uncertainty -hold $port_clocks
 detailed_placement
 check_placement -verbose -report_file_name $reports/route_check_placement.rpt
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt

@@ -38,6 +38,8 @@ export MERGE_SLACK_LIMIT ?= 60.0
 export CTS_BUFFER ?= BUFx12f_ASAP7_75t_SL
 export CTS_MAX_SKEW ?= 40
 export HOLD_MARGIN ?= 5
+# hold slack (ps) added during repair at the registers that data inputs reach, for sign-off's earlier port reference
+export PORT_HOLD_MARGIN ?= 6
 # tree levels by which each memory's clock feed moves up from the leaves' level
 export MEMORY_CLOCK_LEAD ?= 2
 
