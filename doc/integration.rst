@@ -156,9 +156,23 @@ Pins
 
 Positions are the pin centres in ``build/sre/final.def`` of R4, along the
 west and east edges from the south edge, and along the north and south edges
-from the west edge. Each edge carries one interface, the west and north
-edges with its clock and reset. Horizontal layers (M4, M6) serve the west
-and east edges and vertical layers (M5, M7) the north and south edges.
+from the west edge; layout R5 places every pin at the same spot. Each edge
+carries one interface, the west and north edges with its clock and reset.
+Horizontal layers (M4, M6) serve the west and east edges and vertical layers
+(M5, M7) the north and south edges.
+
+In R5 every data input drives exactly one buffer, and every output is driven
+by exactly one, on the core row next to its pin (``plan.rst``, Port buffers).
+The inputs take ``BUFx4_ASAP7_75t_L``, and ``scan_en`` and
+``dmd_slot_valid`` take ``BUFx8_ASAP7_75t_L``. The ``mac_*`` outputs are
+driven by ``BUFx4_ASAP7_75t_L`` and the others by ``BUFx2_ASAP7_75t_L``. No
+buffer lies more than 4.06 um from its pin (``dmd_ctrl_data[4]``). The last
+column gives the largest capacitance that the top drives into an input of the
+row, the port net's wire and the buffer's pin at the larger of SS and FF, from
+R5's final extraction (``build/sre/reports/final_ports.rpt``). The timing
+models give the same net as the pin's capacitance. The largest of all is
+1.33 fF at ``scan_en``. The 31 inputs that the block does not read have no
+buffer and no load.
 
 .. list-table::
    :header-rows: 1
@@ -168,51 +182,61 @@ and east edges and vertical layers (M5, M7) the north and south edges.
      - pins
      - layers
      - position (um)
+     - largest input (fF)
    * - west
      - ``clk_core``
      - 1
      - M6
      - 49.040
+     - clock tree
    * - west
      - ``rst_core_n``
      - 1
      - M4
      - 49.068
+     - 0.80
    * - west
      - ``dmd_*``
      - 282
      - M4 (165), M6 (117)
      - 50.192 to 141.712
+     - 1.27 (``dmd_slot_valid``)
    * - east
      - ``mac_*``
      - 89
      - M4 (62), M6 (27)
      - 6.540 to 86.288
+     - 0.97 (``mac_req_start[5]``)
    * - north
      - ``clk_fabric``
      - 1
      - M5
      - 249.516
+     - clock tree
    * - north
      - ``rst_fabric_n``
      - 1
      - M7
      - 246.032
+     - 0.86
    * - north
      - ``ahb_*``, ``irq``
      - 87
      - M5 (51), M7 (36)
      - 175.980 to 266.000
+     - 1.17 (``ahb_haddr[8]``)
    * - south
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 34
      - M5 (22), M7 (12)
      - 175.980 to 280.044
+     - 1.33 (``scan_en``)
    * - over the block
      - ``VDD``, ``VSS``
      - 26 straps each
      - M9
      - see Supply
+     -
 
 The block has 496 signal pins and the two supply pins.
 
@@ -431,14 +455,14 @@ resets stays a false path.
 The bounds are written with the views as ``sre_resets_slow.sdc`` and
 ``sre_resets_fast.sdc`` (``flow/views_resets.tcl``). A top sets
 ``sre_instance`` to the name of its instance of the block and reads the file
-of the corner it times. The values below come from the current base layout
-(``build/sre/final.odb``, written by the flow of commit ``62b0ca3``), whose
+of the corner it times. The values below come from layout R5
+(``build/sre/final.odb``, written by the flow of commit ``93de747``), whose
 SS file holds these lines::
 
-    set_max_delay 570.249 -ignore_clock_latency -rise_to [get_pins $sre_instance/rst_core_n]
-    set_max_delay 657.939 -ignore_clock_latency -rise_to [get_pins $sre_instance/rst_fabric_n]
+    set_max_delay 581.896 -ignore_clock_latency -rise_to [get_pins $sre_instance/rst_core_n]
+    set_max_delay 669.333 -ignore_clock_latency -rise_to [get_pins $sre_instance/rst_fabric_n]
 
-.. list-table:: Reset bounds at the model's pins, current base layout
+.. list-table:: Reset bounds at the model's pins, layout R5
    :header-rows: 1
 
    * - reset
@@ -447,20 +471,20 @@ SS file holds these lines::
      - bound at the pin
    * - ``rst_core_n``
      - SS
-     - 243.551 ps
-     - 570.249 ps
+     - 231.904 ps
+     - 581.896 ps
    * - ``rst_fabric_n``
      - SS
-     - 155.861 ps
-     - 657.939 ps
+     - 144.467 ps
+     - 669.333 ps
    * - ``rst_core_n``
      - FF
-     - 164.013 ps
-     - 649.787 ps
+     - 156.247 ps
+     - 657.553 ps
    * - ``rst_fabric_n``
      - FF
-     - 107.155 ps
-     - 706.645 ps
+     - 100.860 ps
+     - 712.940 ps
 
 The latency is counted from the block's clock pin, driven as the constraints
 drive it, to the clock pin of the synchronizer flop that sets the model's

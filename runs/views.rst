@@ -426,14 +426,79 @@ and outputs with as long a wire agree within 0.31 ps (``ahb_hrdata[12]``,
 FF, against 28.5 to 39.3 ps at ``ahb_hrdata[15]`` and ``[31]``). Output
 buffers at the pins leave the multiplexer as it is, so the difference should
 remain, at a size that follows the new slews. Writing the model with
-joined-input timing off is no remedy, since the model and the flat block then
-time the other gates differently. The read-back gave 11 misses at SS, where
-the read-data outputs read up to 9.96 ps too much setup slack
-(``ahb_hrdata[24]``), and 17 at FF, where inputs read up to 8.68 ps too much
-hold slack (``ahb_haddr[11]``). The error of the model as written is on the
-safe side, since the top sees up to 7.62 ps less hold slack at these outputs
-than the block has. The tolerance stays at 5 ps, and ``ahb_hrdata[15]`` and
-``[31]`` stay misses.
+joined-input timing off in the model alone is no remedy, since the model and
+the flat block then time the other gates differently. The read-back gave 11
+misses at SS, where the read-data outputs read up to 9.96 ps too much setup
+slack (``ahb_hrdata[24]``), and 17 at FF, where inputs read up to 8.68 ps too
+much hold slack (``ahb_haddr[11]``). The error of the model as written with
+the default is on the safe side, since the top sees up to 7.62 ps less hold
+slack at these outputs than the block has.
+
+Sign-off's timer has no joined-input timing and times each input of a gate
+on its own. The views' sessions and the flat timing of the read-back now do
+the same (``tools/views_timing.tcl``), so that the model describes the block
+as sign-off times it. On R5 the read-data outputs then agree within 0.9 ps
+(Layout R5 below). The tolerance stays at 5 ps.
+
+Layout R5
+---------
+
+Layout R5 (commit ``93de747``, ``runs/ports.rst``) puts every port buffer at
+its pin, so that each input's net is a stub of at most 1.33 fF. The views of
+R5 and of both revisions built on it were made with ``make views``,
+``views-eco1`` and ``views-eco2`` and checked with ``make views-check``,
+``views-check-eco1`` and ``views-check-eco2``. The views' sessions and the
+flat timing now time each gate input on its own, as sign-off's timer does
+(``tools/views_timing.tcl``). The wrapper applies the reset views of R5
+(581.896 and 669.333 ps at SS). The check passes in all three revisions, at
+the same tolerance of 5 ps.
+
+.. list-table:: Views' slack less the flat slack without credit, R4 and R5
+   :header-rows: 1
+
+   * - corner, check
+     - layout
+     - inputs, range (ps)
+     - outputs, range (ps)
+     - within 1 ps
+     - beyond 5 ps
+   * - SS, setup
+     - R4
+     - -5.56 to +0.46, resets +243.17 and +155.57
+     - -0.77 to +0.38
+     - 406 of 460
+     - 3
+   * - SS, setup
+     - R5
+     - -0.23 to +0.56, resets included
+     - -0.89 to -0.43
+     - 460 of 460
+     - 0
+   * - FF, hold
+     - R4
+     - -0.31 to +6.17
+     - -7.62 to +0.16
+     - 402 of 458
+     - 11
+   * - FF, hold
+     - R5
+     - -0.33 to -0.15
+     - -0.27 to +0.17
+     - 458 of 458
+     - 0
+
+The extremes of R5 are -0.89 ps at ``ahb_hrdata[31]`` and +0.56 ps at
+``mac_req_subch[3]`` at SS, and -0.33 ps at ``ahb_hwdata[15]`` and +0.17 ps at
+``ahb_hrdata[25]`` at FF. The revisions gave the same ranges within 0.01 ps,
+with their extremes at ``ahb_hrdata[9]`` and ``ahb_haddr[3]`` in eco2. The
+ports without a path on either side are those listed above for R4. From
+``build/sre/views/check/compare_slow.rpt`` and ``compare_fast.rpt``::
+
+    views less flat, least -0.89 ps at ahb_hrdata[31], most 0.56 ps at mac_req_subch[3]
+    tolerance 5.00 ps: 0 ports beyond it or timed on one side only
+
+    views less flat, least -0.33 ps at ahb_hwdata[15], most 0.17 ps at ahb_hrdata[25]
+    tolerance 5.00 ps: 0 ports beyond it or timed on one side only
 
 Not checked
 -----------
