@@ -204,3 +204,69 @@ No fault was shown in the revision's RTL of either change, in the rule of the
 first change (a maximum over the level and the inverted priority, so it does
 not depend on order), or in the second change's testbench, which killed 11
 mutants of the interrupt logic, the set and clear race among them.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 places the port buffers at their pins, bounds the resets at the
+timing model's pins, answers the crossbar pointer mutant and moves the
+netlist freeze to the new base. Its plan was reviewed before the work
+started, and five faults were found in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The resets cannot agree under one bound on both sides. The flat block
+       bounds each reset wire by ``set_max_delay -ignore_clock_latency``,
+       while the model takes the block's clock latency off its reset arc and
+       never adds it back, so the same bound reads 243 and 156 ps more slack
+       through the model.
+     - high
+     - ``constraints/func.sdc`` keeps the block's bound. The views give the
+       top a bound at each reset pin and corner, the block's bound less its
+       clock latency (``sre_resets_slow.sdc``, ``sre_resets_fast.sdc``), and
+       the read-back applies exactly those lines on the model side.
+     - ``make views-check`` of each revision, and its run in ``make signoff``
+   * - V2
+     - With one buffer at the pin, eco2's trace from ``ahb_hwdata[1]``
+       through inverters stops at the port net itself, and the script would
+       join two spare gates 65 um away to the port, in front of its buffer,
+       without an error.
+     - high
+     - The trace starts at the port buffer's output and passes buffers and
+       inverters. Both change stages stop when a port net holds any cell but
+       its buffer.
+     - ``make eco2`` on R5, ``make eco2-equiv``, the route check's
+       ``ports/nets``
+   * - V3
+     - The revisions' route checks would find no port report, since only the
+       base's final stage was to write one.
+     - medium
+     - ``eco_finish`` in ``flow/eco.tcl`` writes the same report.
+     - the route check of each revision in ``make signoff``, and the fault
+       ``port_buffer_away_from_pin`` of each configuration
+   * - V4
+     - A new testbench run for the crossbar would exceed the design check's
+       12 runs and break the revisions' testbench patches.
+     - medium
+     - The contended map banks go into the case file of the ``workload``
+       run, and both patches are written again as plain diffs that apply
+       without fuzz or offset.
+     - sign-off ``design`` and ``bench``, ``make eco1-bench``,
+       ``make eco2-bench``
+   * - V5
+     - A check of the exact winner at a tied bank would contradict the
+       specification, which leaves the arrival order free.
+     - medium
+     - The case checks only what the specification fixes, the pass length
+       against 3,072 cycles and the result, and every result beat is a
+       candidate at level 0.
+     - the contended map banks of ``workload`` (``tb/README.rst``), sign-off
+       ``mutants``

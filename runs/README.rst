@@ -143,6 +143,36 @@ none. Routed runs report the flow's own slack on extracted parasitics.
      - 0
      - 31,299
      - ``eco2.rst``
+   * - R5
+     - routed, GDS, port buffers at their pins
+     - 4
+     - +12.0
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 31,446
+     - ``ports.rst``
+   * - E3
+     - change eco1 on R5, routed, GDS
+     - 4
+     - +12.0
+     - 0
+     - +7.5 (FF)
+     - 
+     - 0
+     - 31,469
+     - ``eco1.rst``
+   * - E4
+     - change eco2 on R5, routed, GDS
+     - 4
+     - +12.0
+     - 0
+     - +7.5 (FF)
+     - 
+     - 0
+     - 31,447
+     - ``eco2.rst``
 
 The cell area is that of the standard cells and memories that placement
 reports (design area). E1 and E2 are the scripted stages of the two

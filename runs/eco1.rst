@@ -247,3 +247,20 @@ The own checks that followed in the same run passed: the route check, the
 scan shift through all 16 chains, the four-state reset simulation and ``make
 eco1-equiv`` (equivalent). The merge-path slack above comes from the flow's
 timer on E1; sign-off's ``slack`` check gives the worst path only.
+
+On the base R5
+--------------
+
+The base moved to layout R5, whose port buffers stand at their pins
+(``runs/ports.rst``), and the stage runs again on R5's routed database. None
+of its queries starts at a port, so the script is unchanged. The shared part
+of both stages (``flow/eco.tcl``) now stops with an error when a port net
+holds any cell but its buffer, and writes the port report that the route
+check reads.
+
+On R5 the stage added 200 cells, moved and resized none, and routed 460 nets
+again (532 on R4). The final netlist is proved equal to the patched RTL
+(``make eco1-equiv``), the route check passes with the port measure, and
+``make views-check-eco1`` passes with no port beyond 5 ps. The flow's final
+timing gives setup +12.0 ps at SS and hold +7.5 ps at FF, and the merge
+slack is 70.5 ps or more in every bank (flow's timer).

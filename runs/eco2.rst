@@ -218,3 +218,31 @@ modes, 2 cells added, 0 moved, 0 resized, 40 nets rerouted, 78 of 67,687
 2.14% (VSS). The own checks that followed in the same run passed: the route
 check (chain 15 at 579 flops), the scan shift through all 16 chains, the
 four-state reset simulation and ``make eco2-equiv`` (equivalent).
+
+On the base R5
+--------------
+
+The base moved to layout R5, whose port buffers stand at their pins
+(``runs/ports.rst``), and the stage runs again on R5's routed database. Its
+queries that started at a port had to move to the port buffer:
+
+- The write-data trace started at the net of ``ahb_hwdata[1]`` and passed an
+  inverter pair. On R5 that net holds only the buffer at the pin, so the old
+  loop would have stopped at once and joined two spare gates 65 um away to
+  the port net, in front of the buffer. The trace now starts at the port
+  buffer's output and passes single buffers and inverters up to the first
+  net of the port's polarity that reaches logic.
+- The read qualifier was found as an ``AOI21`` driving the read-data
+  buffer's input. A repair buffer on that net would have stopped the stage,
+  so the query now passes over buffers.
+- The port buffers are dont_touch, which also bars moving their pins, so the
+  stage lifts that mark around each pin it moves and sets it again.
+- The stage stops with an error when a port net holds any cell but its
+  buffer, and writes the port report that the route check reads.
+
+On R5 the stage used 19 spare gates and added 2 cells, moved and resized
+none, and routed 37 nets again (40 on R4). The final netlist is proved equal
+to the patched RTL (``make eco2-equiv``), the route check passes with the
+port measure (farthest buffer 4.06 um, largest input 1.318 fF), and
+``make views-check-eco2`` passes with no port beyond 5 ps. The flow's final
+timing equals the base's: setup +12.0 ps at SS, hold +7.5 ps at FF.
