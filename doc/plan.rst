@@ -389,12 +389,19 @@ enable is held by ``scan_en`` or ``test_mode``.
 Netlist freeze
 --------------
 
-The netlist is frozen at commit ``eac40bf``. Its routed database is
-``build/sre/final.odb`` (layout R4), which ``make final`` rebuilds from that
-commit, and which the whole sign-off run S5 passed with the lock compared.
-Both functional changes start from this database. From the freeze on, a
+The netlist is frozen at commit ``93de747``. Its routed database is
+``build/sre/final.odb`` (layout R5), which ``make final`` rebuilds from that
+commit, and both functional changes start from it. From the freeze on, a
 change to the base needs a reason from a report, a review or a failing test,
 and both changed revisions are then rebuilt and signed off again.
+
+The freeze was first declared at commit ``eac40bf`` (layout R4). It moved to
+R5 because the read-back of the hand-off views failed on R4
+(``runs/views.rst``): the port buffers lay where their loads pulled them, so
+55 inputs carried more than 10 fF of wire, which a timing model lumps into a
+pin capacitance and reads up to 6.2 ps optimistic for hold. R5 keeps the RTL,
+the outline, the pins and every other stage, and puts each port buffer at its
+pin (Port buffers, ``runs/ports.rst``).
 
 Readiness for functional changes
 --------------------------------

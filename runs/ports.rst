@@ -37,8 +37,9 @@ Before and after
 
 Sign-off's figures come from the release run S7 for R4 and from ``signoff
 run signoff/sre.toml --only slack,clocks,sdc,constrained,exceptions -j 6``
-on R5. Slack includes recovery checks, as sign-off's figures do. The other
-rows come from the flow's final reports.
+on R5, whose five checks passed (``build/signoff/p2``). Slack includes
+recovery checks, as sign-off's figures do. The other rows come from the
+flow's final reports.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +56,12 @@ rows come from the flow's final reports.
    * - hold, both modes, SS and FF (ps)
      - +14.7, +6.9
      - +21.9, +5.7
+   * - clk_core latency and skew, sign-off (ps)
+     - 279.3, 46.5
+     - 262.6, 41.0
+   * - port skew of clk_core, sign-off (ps, bar 40.69)
+     - 24.4
+     - 27.1
    * - worst hold at FF
      - ``mac_req_start[6]`` to ``u_ctrl.pass_start[6]``
      - ``u_intake.hold_codes[176]`` to history bank 3

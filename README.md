@@ -82,7 +82,29 @@ the SLVT share come from the flow's final reports (`final_clock.rpt`,
 `final_vt.rpt`) of each layout; the changes add no clock cell and resize
 none, and eco2's two flops bring `clk_fabric` from 583 to 585 sinks.
 
-### Release 1.0
+### Release 1.0 (superseded)
+
+Release 1.0 did not reproduce. `make signoff` was run again from a clean
+checkout of `62b0ca3` (the release commit's tree with documents after it),
+with the lock beside it and an empty build folder, on a machine with as
+many cores and as much memory as S7's, where each name's sign-off took 72
+to 90 minutes against S7's 42 to 46:
+
+- `sre`: SIGNOFF PASS, 30 passed, with the figures below exactly, in 72
+  minutes.
+- `sre_eco1`: SIGNOFF PASS, 31 passed, in 84 minutes.
+- `sre_eco2`: SIGNOFF FAIL, 30 passed, `gatesim` failed, in 90 minutes. On
+  the final netlist, the run `test=resets,seed=10,sweep_first=1,fabric_phase_ps=2100`
+  from random start 3 gave no verdict within the check's 20 minutes. From
+  start 1 the same run took 1,110 s for 545,363 core cycles and 477 passes,
+  and `test=resets,seed=9` took 1,113 to 1,164 s. The two resets runs took
+  1,027 to 1,164 s on every netlist of the revisions, and 640 s on the base's.
+- All 13 own checks passed; the run's script counted 18 steps passed and 1
+  failed. The bench's 12 runs took 48 s (base) and 43 s (eco2) by sign-off's
+  measure, over its guide of 40 s.
+
+A verdict that hangs on the machine's speed is no release, so release 1.0 is
+superseded by release 1.1. Its record follows as it was.
 
 - Commit built by the release run: `1ff3902` (S7, 2026-12-23). The commits
   after it change documents and rewrite eco2's testbench patch as a plain
