@@ -200,7 +200,7 @@ the outline is the 1.5:1 die that 56% utilization gives, die 282.096 x
 | `make function` | `signoff` checks lock, design, bench, coverage and mutants |
 | `make early` | `signoff run --early` on the placed design |
 | `make equiv` | equivalence of the synthesized netlist, or of `NETLIST=`, with the RTL |
-| `make signoff` | the three layouts to GDS, the whole sign-off run of `sre`, `sre_eco1` and `sre_eco2` with `--release` one after another, and the own checks on each (outside CI; about four hours; run it alone). `SIGNOFF_NAMES`, `SIGNOFF_FLAGS` and `SIGNOFF_OWN_ONLY=1` narrow it |
+| `make signoff` | the three layouts to GDS, the whole sign-off run of `sre`, `sre_eco1` and `sre_eco2` with `--release` one after another, and the own checks on each, its views and their read-back included (outside CI; two to four hours; run it alone). `SIGNOFF_NAMES`, `SIGNOFF_FLAGS` and `SIGNOFF_OWN_ONLY=1` narrow it |
 | `make scan-sim`, `make reset-sim` | gate-level scan shift and four-state reset simulations of the final netlist |
 | `make views`, `make views-check` | hand-off views under `build/sre/views/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode) and their read-back; `views-eco1`, `views-eco2`, `views-check-eco1` and `views-check-eco2` for the revisions |
 | `make eco1`, `make eco2` | a functional change on the frozen base's routed database, into `build/sre_eco1/` or `build/sre_eco2/` |
