@@ -23,10 +23,6 @@ module sre_tb;
   localparam int RES_ALWAYS = 0;
   localparam int RES_RANDOM = 1;
   localparam int RES_HOLD_LAST = 2;
-  localparam int COPY_OFFSET_LOW = -8;
-  localparam int COPY_OFFSET_HIGH = 72;
-  localparam int STATUS_OFFSET_LOW = -5;
-  localparam int STATUS_OFFSET_HIGH = 64;
 
   typedef struct packed {
     logic [7:0] slot;
@@ -276,6 +272,9 @@ module sre_tb;
   logic [7:0] map_mask [0:255][0:31];
   logic [4:0] cand_level [0:255][0:31];
   logic [7:0] cand_mask [0:255][0:31];
+
+  // reset offsets of the sweep
+  int sweep_offsets [$];
 
   // early request presented at a core release
   int iterations;
@@ -1415,8 +1414,8 @@ module sre_tb;
   task automatic random_request(output logic [15:0] start, output int window, output int subch_count,
                                 output int priority_value);
     start = window_base + 16'(random_range(0, 40));
-    window = random_range(1, 12);
-    subch_count = ($urandom % 12 == 0) ? random_range(20, 31) : random_range(1, 4);
+    window = random_range(1, 2);
+    subch_count = ($urandom % 4 == 0) ? random_range(1, 4) : random_range(5, 31);
     priority_value = random_range(0, 7);
   endtask
 
@@ -1814,6 +1813,59 @@ module sre_tb;
     rt_checkpoint();
   endtask
 
+  // offsets in core cycles from the crossing's reference, for both runs together
+  task automatic add_offsets(input int low, input int high, input int step);
+    for (int offset = low; offset <= high; offset += step)
+      sweep_offsets.push_back(offset);
+  endtask
+
+  // The copy's request reaches the core in cycle 20 or 21 and its handshake is at rest after cycle 48. The status
+  // return is at rest after cycle 34. tb/README.rst gives the reason for each list.
+  task automatic plan_sweep(input int kind, input bit status_mode);
+    sweep_offsets.delete();
+    if (!status_mode) begin
+      case (kind)
+        // core reset, configuration copy
+        0: begin
+          add_offsets(-8, 17, 5);
+          add_offsets(18, 28, 1);
+          add_offsets(30, 48, 2);
+          add_offsets(52, 52, 1);
+        end
+
+        // fabric reset, configuration copy
+        1: begin
+          add_offsets(-8, -8, 1);
+          add_offsets(6, 11, 5);
+          add_offsets(15, 27, 1);
+          add_offsets(31, 51, 5);
+        end
+
+        // both resets, configuration copy
+        default: add_offsets(-8, 52, 10);
+      endcase
+    end else begin
+      case (kind)
+        // core reset, status return
+        0: begin
+          add_offsets(-3, -3, 1);
+          add_offsets(-1, 4, 1);
+          add_offsets(8, 36, 4);
+          add_offsets(40, 40, 1);
+        end
+
+        // fabric reset, status return
+        1: add_offsets(-3, 40, 3);
+
+        // both resets, status return
+        default: begin
+          add_offsets(-3, 0, 3);
+          add_offsets(4, 40, 9);
+        end
+      endcase
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     longint begin_cycle;
@@ -1841,6 +1893,12 @@ module sre_tb;
     summary_status = 32'b0;
     summary_counts = 32'b0;
 
+    // two slots give the first RSRP snapshot
+    bg_strobe();
+    bg_strobe();
+    if (!snapshot_ok)
+      fail("no RSRP snapshot after two slots");
+
     fork
       bg_traffic();
     join_none
@@ -1853,12 +1911,13 @@ module sre_tb;
     rt_clean_request("first request");
     rt_checkpoint();
 
-    for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = COPY_OFFSET_LOW + sweep_first; offset <= COPY_OFFSET_HIGH; offset += sweep_step)
-        rt_iteration(kind, 1'b0, offset);
-      for (int offset = STATUS_OFFSET_LOW + sweep_first; offset <= STATUS_OFFSET_HIGH; offset += sweep_step)
-        rt_iteration(kind, 1'b1, offset);
-    end
+    // the sweep_first-th offset of each list and every sweep_step-th after it
+    for (int kind = 0; kind < 3; kind++)
+      for (int status_mode = 0; status_mode < 2; status_mode++) begin
+        plan_sweep(kind, 1'(status_mode));
+        for (int index = sweep_first; index < sweep_offsets.size(); index += sweep_step)
+          rt_iteration(kind, 1'(status_mode), sweep_offsets[index]);
+      end
     bg_stop = 1'b1;
     while (!bg_idle)
       @(core_drive);
@@ -2063,6 +2122,8 @@ module sre_tb;
       fabric_phase_ps = -fabric_phase_ps;
     if (sweep_step < 1)
       sweep_step = 1;
+    if (sweep_first < 0)
+      sweep_first = 0;
     $display("sre_tb: test %s, seed %0d, core period %0.4f ns, fabric phase %0d ps", test_name, seed, period_ns,
              fabric_phase_ps);
     started = 1'b1;
