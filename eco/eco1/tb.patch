@@ -27,7 +27,7 @@
     * - ``+seed=N``
       - seed of idle gaps, back-pressure and the traffic of ``resets`` (default 1)
     * - ``+period_ns=R``
-@@ -49,9 +52,9 @@
+@@ -51,9 +54,9 @@
  Checks in every run
  -------------------
  
@@ -40,7 +40,7 @@
  * ``mac_res_valid`` stays high and the beat's fields hold until the beat is
    taken, and ``mac_res_valid`` is never high outside a pass.
  * A pass ends within 20,000 core cycles of its acceptance. A run longer than
-@@ -95,7 +98,11 @@
+@@ -102,7 +105,11 @@
     * - ``+test=history +seed=5``
       - RSSI history ages, strobes during passes, history clears
     * - ``+test=merge +seed=6``
@@ -55,7 +55,7 @@
     * - ``+test=random2 +seed=8 +fabric_phase_ps=500``
 --- a/tb/sre_tb.sv
 +++ b/tb/sre_tb.sv
-@@ -807,9 +807,10 @@
+@@ -806,9 +806,10 @@
    endtask
  
    // comparison of a result stream with expected blocks
@@ -67,7 +67,7 @@
             expected.empty == seen.empty && expected.threshold == seen.threshold &&
             expected.short_pass == seen.short_pass;
    endfunction
-@@ -870,7 +871,7 @@
+@@ -869,7 +870,7 @@
      int pc;
      bit finished;
  
@@ -76,7 +76,7 @@
      handle = $fopen(file_name, "r");
      if (handle == 0)
        fail({"cannot open ", file_name});
-@@ -998,6 +999,8 @@
+@@ -997,6 +998,8 @@
      forever begin
        next = case_mem[pc];
        if (next[63:56] == 8'h07) begin
@@ -85,7 +85,7 @@
          expected_q.push_back(expected_beat_t'({next[7:0], next[12:8], next[17:13], next[25:18], next[38:26],
                                                 next[39], next[40], next[45:41], next[46]}));
          pc++;
-@@ -1191,8 +1194,9 @@
+@@ -1190,8 +1193,9 @@
            if (level > int'(map_level[slot][subch])) begin
              map_level[slot][subch] = 5'(level);
              map_mask[slot][subch] = 8'd1 << record.priority_field;
