@@ -275,6 +275,7 @@ module sre_tb;
 
   // reset offsets of the sweep
   int sweep_offsets [$];
+  bit sweep_in_every_run [$];
 
   // early request presented at a core release
   int iterations;
@@ -1813,54 +1814,75 @@ module sre_tb;
     rt_checkpoint();
   endtask
 
-  // offsets in core cycles from the crossing's reference, for both runs together
+  // offsets in core cycles from the crossing's reference, shared out between the runs
   task automatic add_offsets(input int low, input int high, input int step);
-    for (int offset = low; offset <= high; offset += step)
+    for (int offset = low; offset <= high; offset += step) begin
       sweep_offsets.push_back(offset);
+      sweep_in_every_run.push_back(1'b0);
+    end
+  endtask
+
+  // an offset that stands for a whole stretch, taken by every run
+  task automatic add_every_run(input int offset);
+    sweep_offsets.push_back(offset);
+    sweep_in_every_run.push_back(1'b1);
   endtask
 
   // The copy's request reaches the core in cycle 20 or 21 and its handshake is at rest after cycle 48. The status
   // return is at rest after cycle 34. tb/README.rst gives the reason for each list.
   task automatic plan_sweep(input int kind, input bit status_mode);
     sweep_offsets.delete();
+    sweep_in_every_run.delete();
     if (!status_mode) begin
       case (kind)
         // core reset, configuration copy
         0: begin
-          add_offsets(-8, 17, 5);
+          add_every_run(-8);
+          add_offsets(-3, 17, 5);
           add_offsets(18, 28, 1);
           add_offsets(30, 48, 2);
-          add_offsets(52, 52, 1);
+          add_every_run(52);
         end
 
         // fabric reset, configuration copy
         1: begin
-          add_offsets(-8, -8, 1);
+          add_every_run(-8);
           add_offsets(6, 11, 5);
           add_offsets(15, 27, 1);
-          add_offsets(31, 51, 5);
+          add_offsets(31, 46, 5);
+          add_every_run(52);
         end
 
         // both resets, configuration copy
-        default: add_offsets(-8, 52, 10);
+        default: begin
+          add_every_run(-8);
+          add_offsets(2, 42, 10);
+          add_every_run(52);
+        end
       endcase
     end else begin
       case (kind)
         // core reset, status return
         0: begin
-          add_offsets(-3, -3, 1);
+          add_every_run(-3);
           add_offsets(-1, 4, 1);
           add_offsets(8, 36, 4);
-          add_offsets(40, 40, 1);
+          add_every_run(40);
         end
 
         // fabric reset, status return
-        1: add_offsets(-3, 40, 3);
+        1: begin
+          add_every_run(-3);
+          add_offsets(0, 36, 3);
+          add_every_run(40);
+        end
 
         // both resets, status return
         default: begin
-          add_offsets(-3, 0, 3);
-          add_offsets(4, 40, 9);
+          add_every_run(-3);
+          add_offsets(0, 0, 1);
+          add_offsets(4, 31, 9);
+          add_every_run(40);
         end
       endcase
     end
@@ -1869,6 +1891,7 @@ module sre_tb;
   task automatic run_resets();
     logic [31:0] value;
     longint begin_cycle;
+    int share;
     result_mode = RES_RANDOM;
     window_base = 16'($urandom);
     bg_slot_num = 16'($urandom);
@@ -1911,12 +1934,19 @@ module sre_tb;
     rt_clean_request("first request");
     rt_checkpoint();
 
-    // the sweep_first-th offset of each list and every sweep_step-th after it
+    // of the shared offsets, the sweep_first-th of each list and every sweep_step-th after it
     for (int kind = 0; kind < 3; kind++)
       for (int status_mode = 0; status_mode < 2; status_mode++) begin
         plan_sweep(kind, 1'(status_mode));
-        for (int index = sweep_first; index < sweep_offsets.size(); index += sweep_step)
-          rt_iteration(kind, 1'(status_mode), sweep_offsets[index]);
+        share = 0;
+        foreach (sweep_offsets[index])
+          if (sweep_in_every_run[index])
+            rt_iteration(kind, 1'(status_mode), sweep_offsets[index]);
+          else begin
+            if (share % sweep_step == sweep_first % sweep_step)
+              rt_iteration(kind, 1'(status_mode), sweep_offsets[index]);
+            share++;
+          end
       end
     bg_stop = 1'b1;
     while (!bg_idle)
