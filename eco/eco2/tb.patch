@@ -45,7 +45,7 @@
    bit ahb_busy;
  
    // pulse inputs
-@@ -281,6 +287,8 @@
+@@ -282,6 +288,8 @@
    int held_completed;
    int held_aborted;
    int early_requests;
@@ -54,7 +54,7 @@
    bit early_armed;
    logic [15:0] early_start;
    logic [8:0] early_length;
-@@ -408,8 +416,10 @@
+@@ -409,8 +417,10 @@
      fabric_assert_cycle = fabric_cycle;
      fabric_assert_ps = now_ps();
      irq_enable_shadow = 1'b0;
@@ -65,7 +65,7 @@
      model_fabric_reset();
    endtask
  
-@@ -526,6 +536,8 @@
+@@ -527,6 +537,8 @@
          passes_done++;
          last_pass_done_cycle = core_cycle;
          last_pass_done_ps = now_ps();
@@ -74,7 +74,7 @@
        end
      end
  
-@@ -545,8 +557,12 @@
+@@ -546,8 +558,12 @@
    end
  
    task automatic fabric_presample();
@@ -87,7 +87,7 @@
      if (!fabric_armed && rst_fabric_n === 1'b1 && fabric_cycle > fabric_release_cycle + 2)
        fabric_armed = 1'b1;
      if (fabric_armed) begin
-@@ -563,10 +579,13 @@
+@@ -564,10 +580,13 @@
          fail("irq high during the fabric reset");
      end
      if (fabric_armed && rst_fabric_n === 1'b1 && irq === 1'b1 && fabric_cycle > fabric_release_cycle + 1) begin
@@ -104,7 +104,7 @@
      end
    endtask
  
-@@ -751,6 +770,39 @@
+@@ -752,6 +771,39 @@
        note_write(address, wdata, epoch == fabric_epoch);
    endtask
  
@@ -144,7 +144,7 @@
    task automatic ahb_write(input logic [11:0] address, input logic [31:0] wdata);
      logic [31:0] unused;
      ahb_access(1'b1, address, wdata, 1'b0, unused);
-@@ -764,8 +816,11 @@
+@@ -765,8 +817,11 @@
      config_t updated;
      if (address == ADDR_IRQ_STATUS && wdata[0] && took_effect)
        irq_clear_ps = now_ps();
@@ -156,7 +156,7 @@
        irq_enable_change_cycle = fabric_cycle;
      end
      if (address == ADDR_CONFIG || address[11:6] == 6'b000001) begin
-@@ -869,7 +924,7 @@
+@@ -870,7 +925,7 @@
      int pc;
      bit finished;
  
@@ -165,7 +165,7 @@
      handle = $fopen(file_name, "r");
      if (handle == 0)
        fail({"cannot open ", file_name});
-@@ -969,6 +1024,13 @@
+@@ -970,6 +1025,13 @@
          fabric_reset_pulse(int'(word[15:0]));
          pc++;
        end
@@ -179,7 +179,7 @@
        default: handled = 1'b0;
      endcase
    endtask
-@@ -1443,6 +1505,12 @@
+@@ -1444,6 +1506,12 @@
          pass_summaries.push_back({block_status(index), block_counts(index)});
    endtask
  
@@ -192,7 +192,7 @@
    function automatic bit summary_allowed(input logic [31:0] status, input logic [31:0] counts);
      foreach (last_summaries[index])
        if (status[8:0] === last_summaries[index][40:32] && counts === last_summaries[index][31:0])
-@@ -1504,7 +1572,13 @@
+@@ -1505,7 +1573,13 @@
                       summary_text()));
      summary_status = status;
      summary_counts = counts;
@@ -207,7 +207,7 @@
      ahb_read(ADDR_IRQ_STATUS, value);
      if (value !== 32'h0)
        fail($sformatf("%s: IRQ_STATUS %h after its clear", label, value));
-@@ -1663,6 +1737,7 @@
+@@ -1664,6 +1738,7 @@
      passes_before = passes_done;
      last_known = 1'b0;
      last_end_ps = 0.0;
@@ -215,7 +215,7 @@
  
      early_armed = do_core;
      random_request(early_start, early_window, early_count, early_priority_value);
-@@ -1734,6 +1809,7 @@
+@@ -1735,6 +1810,7 @@
          last_known = 1'b1;
          last_summaries = pass_summaries;
          last_end_ps = last_pass_done_ps;
@@ -223,7 +223,7 @@
        end
      end
  
-@@ -1758,6 +1834,7 @@
+@@ -1759,6 +1835,7 @@
        last_known = 1'b1;
        last_summaries = pass_summaries;
        last_end_ps = last_pass_done_ps;
@@ -231,7 +231,7 @@
      end
      early_armed = 1'b0;
  
-@@ -1791,6 +1868,15 @@
+@@ -1792,6 +1869,15 @@
      end else if (status[8:0] !== summary_status[8:0] || counts !== summary_counts)
        fail($sformatf("%s: IRQ_STATUS clear but STATUS %h COUNTS %h, expected %h %h", label, status, counts,
                       summary_status, summary_counts));
@@ -247,7 +247,7 @@
      if (do_fabric) begin
        ahb_read(ADDR_IRQ_ENABLE, value);
        if (value !== 32'h0)
-@@ -1798,13 +1884,15 @@
+@@ -1799,13 +1885,15 @@
        if (irq !== 1'b0)
          fail({label, ": irq high after the fabric reset"});
      end
@@ -264,7 +264,7 @@
      ahb_write(ADDR_IRQ_ENABLE, 32'h1);
      summary_status = status;
      summary_counts = counts;
-@@ -1923,6 +2011,7 @@
+@@ -1953,6 +2041,7 @@
        @(core_drive);
      $display("sre_tb: %0d reset iterations, %0d held passes completed and %0d aborted, %0d requests at a core release, %0d records",
               iterations, held_completed, held_aborted, early_requests, table_q.size());
@@ -272,7 +272,7 @@
    endtask
  
    // wide requests, whose last candidate groups of each slot leave lanes idle
-@@ -1966,7 +2055,7 @@
+@@ -1996,7 +2085,7 @@
          ahb_write(12'h040 + 12'(8 * row + 4 * half), word);
        end
      ahb_write(ADDR_CONFIG, CONFIG_RESET);
@@ -281,7 +281,7 @@
      ahb_write(ADDR_IRQ_ENABLE, 32'h1);
      poll_status();
      model_checkpoint();
-@@ -1978,6 +2067,175 @@
+@@ -2008,6 +2097,175 @@
      end
    endtask
  
@@ -457,7 +457,7 @@
    // main
    task automatic initial_reset();
      core_assert_cycle = 0;
-@@ -2053,6 +2311,7 @@
+@@ -2083,6 +2341,7 @@
      sample_req_ready = 1'b0;
      sample_hreadyout = 1'b0;
      sample_hrdata = 32'b0;
@@ -465,7 +465,7 @@
      result_mode = RES_ALWAYS;
      backpressure_percent = 100;
      last_release = 1'b0;
-@@ -2062,13 +2321,16 @@
+@@ -2092,13 +2351,16 @@
      pass_accept_cycle = 0;
      last_pass_done_cycle = 0;
      last_pass_done_ps = -1.0e15;
@@ -482,7 +482,7 @@
      ahb_busy = 1'b0;
      est_active = 1'b0;
      last_strobe_cycle = -1000;
-@@ -2092,6 +2354,8 @@
+@@ -2122,6 +2384,8 @@
      held_completed = 0;
      held_aborted = 0;
      early_requests = 0;
@@ -491,7 +491,7 @@
      early_armed = 1'b0;
      early_start = 16'b0;
      early_length = 9'b0;
-@@ -2138,8 +2402,10 @@
+@@ -2168,8 +2432,10 @@
        run_resets();
      else
        run_case();
@@ -545,9 +545,9 @@
     * - ``+test=history +seed=5``
       - RSSI history ages, strobes during passes, history clears
     * - ``+test=merge +seed=6``
-@@ -268,6 +271,50 @@
+@@ -277,6 +280,50 @@
  reads the whole reservation table, so that even a pass of one beat takes
- about 570 cycles.
+ about 580 cycles.
  
 +Both bits of ``IRQ_STATUS`` are cleared before each iteration. After it, bit 1
 +must be set whenever bit 0 is set and ``STATUS`` reports a short pass, and may
