@@ -27,7 +27,7 @@
     * - ``+seed=N``
       - seed of idle gaps, back-pressure and the traffic of ``resets`` (default 1)
     * - ``+period_ns=R``
-@@ -49,9 +52,9 @@
+@@ -51,9 +54,9 @@
  Checks in every run
  -------------------
  
@@ -40,7 +40,7 @@
  * ``mac_res_valid`` stays high and the beat's fields hold until the beat is
    taken, and ``mac_res_valid`` is never high outside a pass.
  * A pass ends within 20,000 core cycles of its acceptance. A run longer than
-@@ -101,7 +104,11 @@
+@@ -103,7 +106,11 @@
     * - ``+test=history +seed=5``
       - RSSI history ages, strobes during passes, history clears
     * - ``+test=merge +seed=6``

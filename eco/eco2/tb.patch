@@ -1,15 +1,15 @@
 --- a/tb/sre_tb.sv
 +++ b/tb/sre_tb.sv
-@@ -27,6 +27,8 @@
-   localparam int COPY_OFFSET_HIGH = 72;
-   localparam int STATUS_OFFSET_LOW = -5;
-   localparam int STATUS_OFFSET_HIGH = 64;
+@@ -23,6 +23,8 @@
+   localparam int RES_ALWAYS = 0;
+   localparam int RES_RANDOM = 1;
+   localparam int RES_HOLD_LAST = 2;
 +  localparam int RACE_DELAYS = 12;
 +  localparam int RACE_WRITE_CYCLES = 2;
  
    typedef struct packed {
      logic [7:0] slot;
-@@ -195,7 +197,7 @@
+@@ -191,7 +193,7 @@
    // reset bookkeeping
    int core_epoch;
    int fabric_epoch;
@@ -18,7 +18,7 @@
    int midpass_pc;
    longint core_assert_cycle;
    longint core_release_cycle;
-@@ -214,6 +216,7 @@
+@@ -210,6 +212,7 @@
    logic sample_req_ready;
    logic sample_hreadyout;
    logic [31:0] sample_hrdata;
@@ -26,7 +26,7 @@
  
    // result stream state
    int result_mode;
-@@ -225,6 +228,7 @@
+@@ -221,6 +224,7 @@
    longint pass_accept_cycle;
    longint last_pass_done_cycle;
    real last_pass_done_ps;
@@ -34,7 +34,7 @@
    int passes_done;
    bit hold_pending;
    int hold_epoch;
-@@ -233,8 +237,10 @@
+@@ -229,8 +233,10 @@
  
    // register shadows
    bit irq_enable_shadow;
@@ -264,7 +264,7 @@
      ahb_write(ADDR_IRQ_ENABLE, 32'h1);
      summary_status = status;
      summary_counts = counts;
-@@ -1866,6 +1954,7 @@
+@@ -1955,6 +2043,7 @@
        @(core_drive);
      $display("sre_tb: %0d reset iterations, %0d held passes completed and %0d aborted, %0d requests at a core release, %0d records",
               iterations, held_completed, held_aborted, early_requests, table_q.size());
@@ -272,7 +272,7 @@
    endtask
  
    // wide requests, whose last candidate groups of each slot leave lanes idle
-@@ -1909,7 +1998,7 @@
+@@ -1998,7 +2087,7 @@
          ahb_write(12'h040 + 12'(8 * row + 4 * half), word);
        end
      ahb_write(ADDR_CONFIG, CONFIG_RESET);
@@ -281,7 +281,7 @@
      ahb_write(ADDR_IRQ_ENABLE, 32'h1);
      poll_status();
      model_checkpoint();
-@@ -1921,6 +2010,175 @@
+@@ -2010,6 +2099,175 @@
      end
    endtask
  
@@ -457,7 +457,7 @@
    // main
    task automatic initial_reset();
      core_assert_cycle = 0;
-@@ -1996,6 +2254,7 @@
+@@ -2085,6 +2343,7 @@
      sample_req_ready = 1'b0;
      sample_hreadyout = 1'b0;
      sample_hrdata = 32'b0;
@@ -465,7 +465,7 @@
      result_mode = RES_ALWAYS;
      backpressure_percent = 100;
      last_release = 1'b0;
-@@ -2005,13 +2264,16 @@
+@@ -2094,13 +2353,16 @@
      pass_accept_cycle = 0;
      last_pass_done_cycle = 0;
      last_pass_done_ps = -1.0e15;
@@ -482,7 +482,7 @@
      ahb_busy = 1'b0;
      est_active = 1'b0;
      last_strobe_cycle = -1000;
-@@ -2035,6 +2297,8 @@
+@@ -2124,6 +2386,8 @@
      held_completed = 0;
      held_aborted = 0;
      early_requests = 0;
@@ -491,7 +491,7 @@
      early_armed = 1'b0;
      early_start = 16'b0;
      early_length = 9'b0;
-@@ -2079,8 +2343,10 @@
+@@ -2170,8 +2434,10 @@
        run_resets();
      else
        run_case();
@@ -521,7 +521,7 @@
  
  Clocks and timing
  -----------------
-@@ -61,9 +62,10 @@
+@@ -63,9 +64,10 @@
    reset.
  * ``dmd_ctrl_ready``, ``mac_req_ready`` and ``mac_res_valid`` are low from the
    assertion of the core reset until 256 cycles after its release.
@@ -535,7 +535,7 @@
  * AHB reads equal the expected data under the case's mask.
  * A lane that requests a map bank is granted it within as many cycles as
    there are lanes (4). The testbench does not reach inside the design, so
-@@ -97,7 +99,8 @@
+@@ -99,7 +101,8 @@
       - configuration copies, wait states, interrupt registers, fabric and
         core resets
     * - ``+test=empty +seed=4``
@@ -545,9 +545,9 @@
     * - ``+test=history +seed=5``
       - RSSI history ages, strobes during passes, history clears
     * - ``+test=merge +seed=6``
-@@ -178,6 +181,50 @@
- interrupt and summary. Where the copy may or may not have been taken, a
- result may match any configuration that the core can hold.
+@@ -311,6 +314,50 @@
+ reads the whole reservation table, so that even a pass of one beat takes
+ about 580 cycles.
  
 +Both bits of ``IRQ_STATUS`` are cleared before each iteration. After it, bit 1
 +must be set whenever bit 0 is set and ``STATUS`` reports a short pass, and may
