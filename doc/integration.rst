@@ -63,7 +63,7 @@ registers, midway between the early and the late arrival with the 5%
 derates. The specification's limits are an insertion delay of at most 380 ps
 and a skew of at most 60 ps over the registers.
 
-.. list-table:: Clock arrival at the registers, layout R4
+.. list-table:: Clock arrival at the registers, layout R5
    :header-rows: 1
 
    * - figure
@@ -71,20 +71,20 @@ and a skew of at most 60 ps over the registers.
      - FF
      - source
    * - ``clk_core``, mean over the registers
-     - 277.0 ps
-     - 181.7 ps
+     - 261.2 ps
+     - 171.3 ps
      - ``build/sre/reports/final_clock.rpt``
    * - ``clk_core``, earliest to latest register
-     - 260.4 to 311.3 ps
-     - 167.6 to 203.1 ps
+     - 250.9 to 294.6 ps
+     - 160.4 to 193.5 ps
      - same
    * - ``clk_core``, skew over the registers
-     - 50.9 ps
-     - 35.5 ps
+     - 43.8 ps
+     - 33.1 ps
      - same
    * - ``clk_fabric``, mean over the registers
-     - 180.3 ps
-     - 114.8 ps
+     - 168.7 ps
+     - 108.3 ps
      - same
    * - ``clk_core``, mean over the registers, sign-off
      - 279.3 ps
@@ -99,7 +99,7 @@ and a skew of at most 60 ps over the registers.
      - 116.1 ps
      - S5, ``clock_arrival_clk_fabric_func_*``
 
-The flow's figures come from its own extraction of R4, and sign-off
+The flow's figures come from its own extraction of R5, and sign-off
 extracts the layout again. Both count the same 21,173 register clock pins of
 ``clk_core`` and 583 of ``clk_fabric`` (sign-off's ``registers`` figure,
 21,756, is their sum), and the memories are left out of them and given
@@ -111,10 +111,10 @@ The port budgets count from the mean clock arrival at the block's registers
 tree, and that of the MAC, so that their port registers are clocked at the
 mean ``clk_core`` arrival of the table, measured from the ``clk_core`` pin,
 at SS and at FF. The AHB side is balanced in the same way against the
-``clk_fabric`` mean. The timer's latency report of R4
+``clk_fabric`` mean. The timer's latency report of R5
 (``build/sre/reports/final_latency.rpt``), which takes the early derate for
-the minimum and the late derate for the maximum, spans 147.2 ps, at the clock
-pin of reservation-table bank 7, to 336.4 ps, at the latest register.
+the minimum and the late derate for the maximum, spans 137.9 ps, at the clock
+pin of reservation-table bank 7, to 317.1 ps, at the latest register.
 
 Memory clock lead
 ~~~~~~~~~~~~~~~~~
@@ -128,28 +128,31 @@ buffers, and the read paths, which carry the map merge, gain the same time.
 The memories are held to arrive no later than the latest register and at most
 60 ps before the earliest.
 
-.. list-table:: Memory clock pins, layout R4 (``final_clock.rpt``)
+.. list-table:: Memory clock pins, layout R5 (``final_clock.rpt``)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - arrival at the 24 memory clock pins
-     - 235.2 to 259.3 ps
-     - 158.1 to 180.5 ps
+     - 220.3 to 278.5 ps
+     - 147.6 to 189.3 ps
    * - lead over the register mean
-     - 17.8 to 41.8 ps
-     - 1.2 to 23.7 ps
+     - -17.3 to 40.9 ps
+     - -18.0 to 23.8 ps
    * - earliest memory
-     - reservation-table bank 7
+     - history bank 7
      - reservation-table bank 7
    * - latest memory
      - history bank 0
      - history bank 0
 
-A chip-level report over every sink of ``clk_core`` shows these pins as the
-earliest sinks. The lead is part of the closed design and must not be
-balanced away. The skew limit applies to the registers only.
+A chip-level report over every sink of ``clk_core`` shows most of these pins
+as the earliest sinks. The lead is part of the closed design and must not be
+balanced away. The skew limit applies to the registers only. In R5 history
+banks 0 and 1 are clocked up to 17.3 ps after the register mean, behind the
+other memories, because the rule above picks a feed net about 89 um from
+them (``runs/ports.rst``). They stay within the bounds.
 
 Pins
 ----
