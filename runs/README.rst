@@ -176,7 +176,7 @@ none. Routed runs report the flow's own slack on extracted parasitics.
 
 The cell area is that of the standard cells and memories that placement
 reports (design area). E1 and E2 are the scripted stages of the two
-functional changes on the routed base R4; they route incrementally, so no
+functional changes on the routed base R4, E3 and E4 the same stages on R5; they route incrementally, so no
 global route overflow is reported, and their figures come from the stage's
 final reports (``final_slack.rpt``, ``final_area.rpt``). The choice of LANES is recorded in ``lanes.rst``.
 
@@ -184,8 +184,8 @@ Pictures
 --------
 
 Both pictures of the routed layout are drawn by ``flow/routed_image.py`` from
-the base layout of run R4, the ``build/sre/final.def`` that the flow of commit
-a6ce538 wrote. ``make final`` draws them as ``routed_units.png`` and
+the base layout R5, the ``build/sre/final.def`` that the flow of commit
+``93de747`` wrote. ``make final`` draws them as ``routed_units.png`` and
 ``routing.png`` in the build folder, and the committed copies are
 ``doc/images/routed.png`` and ``images/routing.png``.
 
@@ -199,32 +199,34 @@ drives, through other such cells, or else that of most of its drivers.
 and cell obstructions and under supply wires are not counted. On R3 the wire
 lengths per layer agreed with the router's report to within 1 um.
 
-.. list-table::
+.. list-table:: Signal wiring of R5 (``build/sre/logs/routing.log``)
    :header-rows: 1
 
    * - layer
      - wire length (mm)
      - share of the tracks
    * - M2
-     - 140
-     - 16%
+     - 131
+     - 15%
    * - M3
-     - 192
-     - 18%
+     - 191
+     - 17%
    * - M4
-     - 217
-     - 26%
+     - 208
+     - 25%
    * - M5
-     - 123
+     - 121
      - 12%
    * - M6
-     - 188
-     - 25%
+     - 180
+     - 24%
    * - M7
-     - 61
+     - 60
      - 8%
 
-The median tile uses 15% of its tracks and the fullest 63%. The fullest
-tiles lie along the lower edge of the map banks and at the lower end of the
-channel between history banks 4 and 5, and the sorter's area is the largest
-region above 35%. The global route of R4 ends with no overflow.
+The median tile uses 15% of its tracks and the fullest 59%. The fullest
+tiles lie along the lower edge of the map banks and in the channels between
+history banks 3 to 5, and the sorter's area is the largest region above 35%.
+The global route of R5 ends with no overflow. R4 had 920 mm of signal wire
+against R5's 891 mm (sign-off's figure), since its port buffers were pulled
+away from the pins.
