@@ -12,16 +12,14 @@ only the supply mesh, whose M9 straps are the block's supply pins. The ports
 and registers are specified in ``interface.rst``, and the floorplan and
 clocking are derived in ``plan.rst``.
 
-Every figure below names its source. Layout R4 is the routed base in
-``build/sre``, written by the flow of commit ``a6ce538``. Sign-off run S5 is
-``make signoff`` from a clean checkout of commit ``eac40bf``, whose flow
-rebuilt R4 with an identical DEF and netlist and the sign-off command then
-ended with SIGNOFF PASS (29 checks passed, the rest not applicable). Its
-figures are in ``build/signoff/sre/report.json`` of that checkout.
-The release run S7 (``make signoff`` of commit ``1ff3902``, with
-``--release``) rebuilt the same layout and both revisions, and gave the base
-the same figures and SIGNOFF PASS; both revisions also ended in SIGNOFF
-PASS, and every own check of the run passed (``runs/signoff.rst``).
+Every figure below names its source. Layout R5 is the routed base in
+``build/sre``, written by the flow of commit ``93de747``, with a buffer at
+each port's pin. The release run S8 is ``make signoff`` from a clean checkout
+of commit ``45a88bc``, which rebuilt R5 and both revisions and ended with
+SIGNOFF PASS for the base (``runs/signoff.rst``). Its figures are in
+``build/signoff/sre/report.json`` of that checkout. Figures marked R4 or S5
+come from the earlier base layout and its sign-off run, where R5 was not
+measured again.
 
 Clocks
 ------
@@ -87,17 +85,17 @@ and a skew of at most 60 ps over the registers.
      - 108.3 ps
      - same
    * - ``clk_core``, mean over the registers, sign-off
-     - 279.3 ps
-     - 184.0 ps
-     - S5, ``clock_arrival_clk_core_func_*``
+     - 262.6 ps
+     - 173.0 ps
+     - S8, ``clock_arrival_clk_core_func_*``
    * - ``clk_core``, skew, sign-off
-     - 46.5 ps
+     - 41.0 ps
      -
-     - S5, ``clock_skew_ns`` (one figure, no corner given)
+     - S8, ``clock_skew_ns`` (one figure, no corner given)
    * - ``clk_fabric``, mean over the registers, sign-off
-     - 181.3 ps
-     - 116.1 ps
-     - S5, ``clock_arrival_clk_fabric_func_*``
+     - 172.8 ps
+     - 112.1 ps
+     - S8, ``clock_arrival_clk_fabric_func_*``
 
 The flow's figures come from its own extraction of R5, and sign-off
 extracts the layout again. Both count the same 21,173 register clock pins of
@@ -318,8 +316,8 @@ synchronizers is bounded, to one core period. The crossings between
 ``clk_core`` and ``clk_fabric`` stay inside the block.
 
 At any corner, the clock at the 535 port registers of ``clk_core`` lies
-within 24.4 ps of the mean arrival, and at the 574 of ``clk_fabric`` within
-6.9 ps (S5, ``port_skew_ns`` and the items of the clocks check).
+within 27.1 ps of the mean arrival, and at the 574 of ``clk_fabric`` within
+6.6 ps (S8, ``port_skew_ns`` and the items of the clocks check).
 
 Supply
 ------
@@ -328,7 +326,7 @@ The supply pins are the block's M9 straps. They run north to south over
 nearly the full height of the die and are offered to the chip as pin shapes
 of ``VDD`` and ``VSS``.
 
-.. list-table:: M9 supply straps (``build/sre/final.def``, R4)
+.. list-table:: M9 supply straps (``build/sre/final.def``, R4, the same in R5)
    :header-rows: 1
 
    * - net
@@ -361,20 +359,20 @@ shape.
 IR drop
 ~~~~~~~
 
-.. list-table:: Static drop of the block, sign-off run S5 on R4
+.. list-table:: Static drop of the block, release run S8 on R5
    :header-rows: 1
 
    * - figure
      - value
      - source
    * - power in the sign-off workload, func mode, TT
-     - 204.2 mW, of which 171.3 mW in the memories
+     - 203.9 mW, of which 171.3 mW in the memories
      - ``power_mw``, ``macro_power_mw``
    * - static drop on ``VDD``
      - 2.10% (14.7 mV)
      - ``ir`` item ``drop/VDD``
    * - static drop on ``VSS``
-     - 2.14% (15.0 mV)
+     - 2.13% (14.9 mV)
      - ``ir`` item ``drop/VSS``, ``ir_drop_pct``
    * - limit
      - 2.5% per rail (17.5 mV at 0.7 V)
@@ -436,7 +434,7 @@ for at least 8 fabric cycles meet both minimum lengths. The core asks for its
 configuration copy after its own release, and the copy is taken only while
 the fabric side is out of reset, so ``mac_req_ready`` rises after both
 releases, the sweep and one copy. The four-state reset simulation
-of R4 (``make reset-sim``, ``build/sre/sim/reset_final.log``) released the
+of R5 in S8 (``make reset-sim``, ``build/sre/sim/reset_final.log``) released the
 core after 8 core cycles and the fabric after 8 fabric cycles from an unknown
 state. Every output but ``scan_out`` was known after the release, the three
 core handshake outputs were low for the first 256 core cycles, and
@@ -502,7 +500,7 @@ Every functional flop except the reset synchronizers is a scan flop, in 16
 chains that each stay in one clock domain. The chains were stitched after the
 clock tree was built, along its leaves, and cut to equal lengths.
 
-.. list-table:: Scan chains of R4 (``build/sre/reports/scan_chains.rpt``)
+.. list-table:: Scan chains of R5 (``build/sre/reports/scan_chains.rpt``)
    :header-rows: 1
 
    * - chains
@@ -529,7 +527,7 @@ in functional operation, and either one enables every clock gate. The kit's
 scan flop has an inverting output only, so every stage inverts. A chain's
 inversion is the parity of its flops and of the inverters between them, as
 ``scripts/scan_chains.py`` counts it into
-``build/sre/sim/scan_final/chains.hex``. The scan shift simulation of R4
+``build/sre/sim/scan_final/chains.hex``. The scan shift simulation of R5 in S8
 (``make scan-sim``, ``build/sre/sim/scan_final.log``) shifted a pattern 100
 bits longer than the longest chain through all 16 chains at once and got every
 bit back after the chain's length, inverted where the table says so.
@@ -603,7 +601,8 @@ the mean clock arrival, so a top that times the block by its model turns them
 into numbers with that register's arrival at each corner. ``make
 views-check`` compares the models' port slacks with the flat block, with the
 reset bounds applied as a top applies them, and ``runs/views.rst`` gives its
-result, the ports where the two differ and what a top must allow for them.
-The model's early arcs to the read-data outputs ``ahb_hrdata`` can be up to
-12 ps faster than the block at FF, so a top sees less hold slack there than
-the block has.
+result. On R5 and both revisions every port agrees within 0.9 ps at SS and
+FF. The models are written with each gate input timed on its own, as
+sign-off's timer times the block. A top that times two inputs on one net as
+switching together must write its own model of the block, since this one
+does not describe that timing.

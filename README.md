@@ -132,32 +132,43 @@ superseded by release 1.1. Its record follows as it was.
 
 ### Netlist freeze
 
-The netlist is frozen at commit `eac40bf`, and its routed database
-`build/sre/final.odb` (layout R4, rebuilt by `make final`) is the start of
-both functional changes. A later change to the base needs a reason from a
-report, a review or a failing test, and both changed revisions are then
-rebuilt and signed off again. The RTL was frozen before (`doc/plan.rst`);
-the outline is the 1.5:1 die that 56% utilization gives, die 282.096 x
-187.92 um, core 277.776 x 183.60 um.
+The netlist is frozen at commit `93de747`, and its routed database
+`build/sre/final.odb` (layout R5, rebuilt by `make final`) is the start of
+both functional changes. The freeze was first declared at commit `eac40bf`
+(layout R4). It moved to R5 because the read-back of R4's hand-off views
+failed (`runs/views.rst`): R4's port buffers lay where their loads pulled
+them, and 55 inputs carried more than 10 fF of wire that a timing model
+lumps into a pin capacitance. R5 keeps the RTL, outline, pins and every
+other stage, and puts one buffer at each port's pin (`runs/ports.rst`).
+Both revisions were rebuilt on R5 and signed off again. A later change to
+the base needs a reason from a report, a review or a failing test. The RTL
+was frozen before (`doc/plan.rst`); the outline is the 1.5:1 die that 56%
+utilization gives, die 282.096 x 187.92 um, core 277.776 x 183.60 um.
 
 ### Closed
 
 - Specification of ports, registers and pass rules (`doc/interface.rst`),
-  the plan (`doc/plan.rst`) and the review tables (`doc/design_review.rst`).
+  the plan (`doc/plan.rst`) and the review tables (`doc/design_review.rst`,
+  with the five faults of the release 1.1 review).
 - Reference model (`model/`) with unit tests, and generated test cases
   (`tests/cases/`).
 - Full RTL at LANES 4, chosen by the rule in `runs/lanes.rst`, and frozen.
 - Self-checking testbench (`tb/`), gate-level scan shift and four-state
-  reset testbenches (`tb/gate/`).
+  reset testbenches (`tb/gate/`). The reset sweep keeps the offsets that
+  meet a new crossing state: the 12 runs take 10.9 s together by sign-off's
+  measure (24.7 s before), and the slowest gate-level run 45 s (302 s
+  before), with every mutant still caught and the same coverage.
+- The crossbar pointer mutant of map bank 1 is caught by the contended map
+  banks of the `workload` run (3,453 cycles against the bound of 3,072;
+  `tb/README.rst`), 19 of 20 control mutants.
 - Constraints for `func` and `shift`, synthesis, floorplan, scan flops and
-  chains along the clock tree, taps, supply grid, placement with spare-gate
-  islands, clock tree with the memories clocked ahead, routing, fill and GDS.
-- Hold buffers cut from 11,176 to 4,610 (`runs/hold.rst`), with the map
-  merge margin kept for the first change (`runs/paths.rst`).
-- The base: SIGNOFF PASS at netlist freeze (S5) and with `--release` in
-  the release runs S6 and S7.
-- Both revisions: SIGNOFF PASS with `--release` in the release run S7,
-  with their own checks passing in the same run.
+  chains along the clock tree, taps, supply grid, port buffers at their pins,
+  placement with spare-gate islands, clock tree with the memories clocked
+  ahead, routing, fill and GDS.
+- Hand-off views of all three revisions, with reset bounds at the model's
+  pins for each corner, and their read-back, which passes at 5 ps in every
+  revision (`runs/views.rst`); the integration note (`doc/integration.rst`)
+  gives the largest input capacitance of each pin row for the top to drive.
 - Both functional changes: specified (`doc/interface.rst`, Revisions),
   reviewed (`doc/design_review.rst`), patched (`eco/`), tested (each
   revision's testbench passes its 12 runs on the patched RTL and fails on the
@@ -165,31 +176,24 @@ the outline is the 1.5:1 die that 56% utilization gives, die 282.096 x
   `flow/eco2.tcl`, `make eco1`, `make eco2`) within 300 cells added or moved,
   and proved equal to the patched RTL (`make eco1-equiv`, `make eco2-equiv`).
 - `make signoff` builds all three layouts and signs off each with
-  `--release`, followed by its own checks; `make check` also applies both
-  changes, proves them and runs `lock`, `design` and `bench` on both
-  revisions' configurations. `.ci/run` in a clean clone of commit `0780551` with an
-  empty build folder and an empty home folder passed all 17 steps in 21.5
-  minutes, the eco2 bench with the rewritten patch among them.
-- Hand-off views of all three revisions and their read-back
-  (`runs/views.rst`), and the integration note (`doc/integration.rst`).
+  `--release`, followed by its own checks, the views and their read-back
+  included; `make check` also applies both changes, proves them and runs
+  `lock`, `design` and `bench` on both revisions' configurations.
+  `.ci/run` in a clean clone of commit `598af2f` with an empty build folder
+  and an empty home folder passed all 17 steps in 19 minutes.
 
 ### Open
 
-- The read-back of the views (`make views-check`, and `views-check-eco1`,
-  `views-check-eco2`) fails: 3 ports at SS and 11 at FF differ from the flat
-  timing by more than 5 ps in each revision, from the resets' latency-free
-  bound, long input nets lumped into the model's pin capacitance and three
-  AHB read-data outputs (`runs/views.rst`).
-- The crossbar pointer mutant of map bank 1 survived the release runs. The
-  contended map banks of the `workload` run, added after S7, now catch it
-  in the mutant check (`tb/README.rst`). The two survivors left are proved
-  equivalent in `tests/mutants`. No release run has been made with the new
-  case.
-- The testbench's 12 runs took 22.9 s (base), 21.6 s (eco1) and 33.2 s
-  (eco2) together by sign-off's measure in S7, under its guide of 40 s.
-  Earlier measurements gave 37 to 45 s; why they differ was not looked
-  into, so the margin to the guide is not settled.
-- The IR margin is 0.36 points, worst at map bank 5's register file.
+- The IR margin is 0.37 points (2.13% against 2.5%), worst at map bank 5's
+  register file.
+- History banks 0 and 1 are clocked up to 17 ps after the register mean in
+  R5, where the plan puts every memory ahead of it; the memories still meet
+  their bounds, and the memory inputs take 900 more hold buffers than in R4
+  (`runs/ports.rst`). The memory feed rule was left as it is.
+- The contended map banks hold one chosen arrangement of the measured
+  workload's parameters to 3,072 cycles; with the contended records at the
+  start of each lane's reads the base itself takes 3,083 cycles
+  (`tb/README.rst`).
 
 ## Using it
 
