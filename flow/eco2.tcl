@@ -185,7 +185,14 @@ attach $short_enable D [gate nor2 eco2_enable_next [list A $enable_n B $reset_n]
 # irq: the short pair as one more term before the output buffer
 set both [gate nor2 eco2_irq_short [list A $status_qn B $enable_qn]]
 set irq_n [gate aoi21 eco2_irq_n [list A1 $both A2 $reset B $irq_base]]
-attach $irq_buffer A [gate inv eco2_irq [list A $irq_n]]
+# the irq buffer stands at its pin on the north edge, about 150 um from the island, which a spare inverter
+# drives with too slow a slew (337 ps against 320 at SS), so a new buffer beside the inverter drives the wire
+set irq_new [gate inv eco2_irq [list A $irq_n]]
+set irq_drive [eco_cell BUFx4_ASAP7_75t_L eco2_irq_drive [driver_of $irq_new]]
+set irq_wire [odb::dbNet_create $block eco2_irq_wire]
+attach $irq_drive A $irq_new
+attach $irq_drive Y $irq_wire
+attach $irq_buffer A $irq_wire
 
 # read data bit 1: both bits under their address decodes and the read qualifier, or'd before the output buffer
 set status_bit [gate inv eco2_read_status [list A $status_qn]]

@@ -32,10 +32,10 @@ sre_eco1,timed_endpoints,91744
 sre_eco1,wire_length_um,892690
 sre_eco2,bench_selection_cycles,2896
 sre_eco2,bench_selection_cycles_narrow,2120
-sre_eco2,cell_area_um2,17829.4
+sre_eco2,cell_area_um2,17829.5
 sre_eco2,core_area_um2,50999.7
 sre_eco2,die_area_um2,53011.5
-sre_eco2,eco_size,2
+sre_eco2,eco_size,3
 sre_eco2,excepted_endpoints,2280
 sre_eco2,exceptions,16
 sre_eco2,hold_slack_ns,0.005694
