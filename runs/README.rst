@@ -172,7 +172,7 @@ none. Routed runs report the flow's own slack on extracted parasitics.
      - 
      - 0
      - 31,447
-     - ``eco2.rst``
+     - ``eco2.rst`` (2 cells added; 3 with the irq driver of ``c7ecfa1``)
 
 The cell area is that of the standard cells and memories that placement
 reports (design area). E1 and E2 are the scripted stages of the two

@@ -240,8 +240,15 @@ queries that started at a port had to move to the port buffer:
 - The stage stops with an error when a port net holds any cell but its
   buffer, and writes the port report that the route check reads.
 
-On R5 the stage used 19 spare gates and added 2 cells, moved and resized
-none, and routed 37 nets again (40 on R4). The final netlist is proved equal
+- The irq buffer now stands at its pin on the north edge, about 150 um from
+  the spare-gate island. The release run S8 failed the revision's
+  ``electrical`` check on that wire, driven by a spare ``INVx1``: 337 ps of
+  slew at the buffer's input against 320 ps at SS (``runs/signoff.rst``). A
+  new ``BUFx4_ASAP7_75t_L`` beside the inverter now drives it, 71 ps by the
+  flow's timer.
+
+On R5 the stage uses 19 spare gates and adds 3 cells (2 flops and the
+buffer), moves and resizes none, and routes 38 nets again (40 on R4). The final netlist is proved equal
 to the patched RTL (``make eco2-equiv``), the route check passes with the
 port measure (farthest buffer 4.06 um, largest input 1.318 fF), and
 ``make views-check-eco2`` passes with no port beyond 5 ps. The flow's final

@@ -500,3 +500,127 @@ surviving mutants are the base's three (``tb/README.rst``) in each revision:
 one in ``sre_eval_feed.sv`` and two in control logic, the crossbar pointer
 of map bank 1 among them. The sign-off runs took 42 to 46 minutes each, where S6's
 took 66 to 70.
+
+Record rows of R5
+-----------------
+
+The base moved to R5 (``runs/ports.rst``), whose wire length fell by 3.2%,
+beyond the record's 2%. The rows of all three names were written again
+before the release run by partial runs with ``--record`` of commit
+``4b06c3f`` on the layouts of ``make final``, ``make eco1`` and ``make eco2``,
+each in a worktree of its own so that no two wrote one file:
+
+.. code-block:: text
+
+   signoff run signoff/NAME.toml --record -j 3 \
+     --only bench,size,placement,routing,power,slack,constrained,exceptions
+
+A first attempt ran all three at 5 jobs side by side, and the machine ran out
+of memory after 5 to 9 minutes (each run held up to five timer sessions of
+3.7 GB). The base and eco1 then ran side by side at 3 jobs (about 31 minutes
+each), and eco2 after them. Each passed its 8 checks. The rows moved from
+R4's: wire length 920,734 to 891,341 um, standard-cell area 17,681 to
+17,829 um2, power 204.16 to 203.94 mW, setup +15.9 to +16.6 ps and hold +6.9
+to +5.7 ps for the base. ``eco_size`` of eco2 was written again as 3 after
+its script changed (below).
+
+Release run S8
+--------------
+
+S8 is ``make signoff`` in a fresh clone of commit ``45a88bc`` with an empty
+build folder and the lock folder beside the checkout, started at 08:39 UTC on
+2026-12-24 with nothing else on the machine, and ended after 1 hour 58
+minutes. It built R5 (255 s), eco1 (68 s) and eco2 (68 s), and ran
+``signoff run signoff/NAME.toml -j 8 --release`` on each name, each followed
+by its own checks, the views and their read-back now among them::
+
+   PASS flow (255 s)      PASS eco1 (68 s)      PASS eco2 (68 s)
+   SIGNOFF PASS sre: 30 passed; not applicable: frozen, antenna, rebuilt, levels          1,957 s
+   PASS floorplan, route, scan, reset, equiv-final, views, views-check
+   SIGNOFF PASS sre_eco1: 31 passed; not applicable: antenna, rebuilt, levels             2,160 s
+   PASS route-eco1, scan-eco1, reset-eco1, equiv-eco1, views-eco1, views-check-eco1
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst port_buffer_irq/A 0.3374 ns (at most 0.32),
+              spare_regs_inv_1/Y 0.3274 ns (at most 0.32)
+   SIGNOFF FAIL sre_eco2: 30 passed; failed: electrical; not applicable: antenna, rebuilt, levels  2,318 s
+   PASS route-eco2, scan-eco2, reset-eco2, equiv-eco2, views-eco2, views-check-eco2
+   failed steps: signoff-sre_eco2
+   24 passed, 1 failed
+
+The DEF files of the base and eco1 equal byte for byte those on which the
+record rows were written (SHA-256 ``d0e9f475f7a4...`` and
+``9f18332a5298...``). Every own check passed, the read-back of the views
+among them. The slowest gate-level run took 54 s (``resets +seed=9`` on the
+final netlist, from random start 1), and ``gatesim`` took 1,190 s on the
+base, against runs of up to 1,164 s each before the reset sweep was cut.
+
+eco2 failed on the irq path. On R5 the irq buffer stands at its pin on the
+north edge, about 150 um from the spare-gate island beside the register
+block, and the script drove it from a spare ``INVx1``. Sign-off read 337 ps of
+slew at the buffer's input against the limit of 320 ps at SS. The flow's
+final report did not show it. ``flow/eco2.tcl`` now puts a new
+``BUFx4_ASAP7_75t_L`` beside the inverter to drive the wire (commit
+``c7ecfa1``), which gives 71 ps at the buffer by the flow's timer, and the
+stage adds 3 cells. Its ``eco_size`` row was written again by ``signoff run
+signoff/sre_eco2.toml --record -j 8 --only bench,frozen,placement,goals``
+(4 passed, ``frozen`` 6 of 6, ``goals`` 3 of 3).
+
+.. list-table:: Figures of S8, from each run's ``report.json``
+   :header-rows: 1
+
+   * - figure
+     - sre
+     - sre_eco1
+     - sre_eco2 (failed)
+   * - setup slack, func, SS and FF
+     - +16.6 ps, +206.9 ps
+     - +16.6 ps, +206.9 ps
+     - +16.6 ps, +206.0 ps
+   * - setup slack, shift, SS and FF (reset recovery)
+     - +511.8 ps, +653.2 ps
+     - +511.8 ps, +653.2 ps
+     - +511.8 ps, +653.2 ps
+   * - hold slack, both modes, SS and FF
+     - +21.9 ps, +5.7 ps
+     - +21.9 ps, +5.8 ps
+     - +21.9 ps, +5.7 ps
+   * - clk_core mean latency and skew at SS
+     - 262.6 ps, 41.0 ps
+     - 262.8 ps, 41.1 ps
+     - 262.6 ps, 41.0 ps
+   * - port skew
+     - 27.1 ps
+     - 27.0 ps
+     - 27.1 ps
+   * - synthesis cells (sign-off's own synthesis of the RTL)
+     - 99,402
+     - 99,652
+     - 96,763
+   * - placed cells, standard-cell area
+     - 113,292, 17,829 um2
+     - 113,492, 17,851 um2
+     - 113,294, 17,829 um2
+   * - cells added, moved, resized; nets rerouted
+     -
+     - 200, 0, 0; 506
+     - 2, 0, 0; 41
+   * - power (workload)
+     - 203.94 mW
+     - 203.94 mW
+     - 203.94 mW
+   * - static drop, VSS
+     - 2.13%
+     - 2.13%
+     - 2.13%
+   * - ``rtl``: next states proved, random runs
+     - 21,710 of 21,791; 0 differences in 64 runs
+     - 21,165 of 21,791; 0 differences
+     - 21,712 of 21,793; 0 differences
+   * - 12 bench runs together (``rtl_simulation_s``)
+     - 8.1 s
+     - 8.9 s
+     - 10.8 s
+   * - mutants caught, all and control
+     - 96.7%, 95.0%
+     - 96.7%, 95.0%
+     - 96.7%, 95.0%
