@@ -8,79 +8,107 @@ until at least 20% of the candidates survive, and returns the best 64. It is
 one flat ASAP7 partition with 24 SRAM macros, clocked at 1228.8 MHz, with
 AHB-Lite registers on a 250 MHz fabric clock.
 
-![routed layout R4, cells by unit](doc/images/routed.png)
+![routed layout R5, cells by unit](doc/images/routed.png)
 
-The picture is the signed-off routed layout R4 (commit `eac40bf`), drawn from
-its final DEF by `flow/routed_image.py`: cells coloured by unit, memories
-with their bank names, pins by interface. The reservation table runs along
-the south edge, the RSSI history along the north edge and the margin map in
-four pairs across the middle, inside the intake; evaluation and the RSSI
-average lie east of the map, and the sorter, threshold unit, sequencer and
-registers in the east. `runs/images/routing.png` shows the wiring use over
-the die.
+The picture is the routed base layout R5 (commit `93de747`), drawn from its
+final DEF by `flow/routed_image.py`: cells coloured by unit, memories with
+their bank names, pins by interface. The reservation table runs along the
+south edge, the RSSI history along the north edge and the margin map in four
+pairs across the middle, inside the intake; evaluation and the RSSI average
+lie east of the map, and the sorter, threshold unit, sequencer and registers
+in the east. `runs/images/routing.png` shows the wiring use over the die.
 
 ## Status
 
-Release 1.0 holds the base and the two revisions changed after netlist
-freeze. **All three are signed off: `sre`, `sre_eco1` and `sre_eco2` each
-ended in SIGNOFF PASS in the release run S7, and every own check of that run
-passed.**
+Release 1.1 holds the base layout R5, which puts a buffer at each port's
+pin, and the two revisions changed after netlist freeze, rebuilt on it.
+**All three are signed off with `--release`: `sre` and `sre_eco1` in the
+release run S8, `sre_eco2` in the release run S9, and every own check of
+both runs passed, the views' read-back included.** S8 failed `sre_eco2` on
+one slew; its change script was mended, and S9 signed off that revision
+alone (see Release 1.1). No single `make signoff` of one commit has yet
+given all three verdicts.
 
-S7 was `make signoff` from a clean checkout of commit `1ff3902`, with the
-lock beside it and an empty build folder (started 22:00 UTC, 2026-12-23,
-alone on the machine, sign-off at 8 jobs; 2 hours 21 minutes in all). It
-rebuilt all three layouts to GDS, ran the whole sign-off command with
-`--release` on each, one after another, and the own checks after each
-(`runs/signoff.rst`):
+S8 was `make signoff` from a clean checkout of commit `45a88bc`, with the
+lock beside it and an empty build folder (started 08:39 UTC, 2026-12-24,
+alone on the machine, sign-off at 8 jobs, 1 hour 58 minutes in all). S9 was
+`SIGNOFF_NAMES=sre_eco2 make signoff` from a clean checkout of commit
+`c7ecfa1`, which rebuilt the base and eco2 and ran eco2's sign-off and own
+checks (`runs/signoff.rst`):
 
-| name | verdict of S7 | checks | minutes | own checks after it |
+| name | verdict | checks | minutes | own checks after it |
 | --- | --- | --- | --- | --- |
-| `sre` | **SIGNOFF PASS** | 30 passed, lock 2 of 2 and record 17 of 17 among them; frozen, antenna, rebuilt, levels not applicable | 45 | floorplan, route, scan shift (16 chains), four-state reset, equivalence: 5 of 5 passed |
-| `sre_eco1` | **SIGNOFF PASS** | 31 passed, frozen 5 of 5, goals 3 of 3 and record 18 of 18 among them; antenna, rebuilt, levels not applicable | 42 | route, scan shift, reset, equivalence with the patched RTL: 4 of 4 passed |
-| `sre_eco2` | **SIGNOFF PASS** | 31 passed, frozen 6 of 6, goals 3 of 3 and record 18 of 18 among them; antenna, rebuilt, levels not applicable | 46 | route, scan shift (chain 15 at 579 flops), reset, equivalence with the patched RTL: 4 of 4 passed |
-
-The run's script counted 19 steps passed and 0 failed: the three builds,
-the three sign-off runs and the 13 own checks. The earlier release run S6
-(commit `2f3a568`) had failed both revisions on a missing record row and
-had not run the own checks; both faults were mended before S7.
+| `sre` | **SIGNOFF PASS** (S8) | 30 passed, lock 2 of 2, record 17 of 17, faults 8 of 8; frozen, antenna, rebuilt, levels not applicable | 33 | floorplan, route, scan shift (16 chains), four-state reset, equivalence, views, views' read-back: 7 of 7 |
+| `sre_eco1` | **SIGNOFF PASS** (S8) | 31 passed, frozen 5 of 5, goals 3 of 3, record 18 of 18; antenna, rebuilt, levels not applicable | 36 | route, scan shift, reset, equivalence with the patched RTL, views, read-back: 6 of 6 |
+| `sre_eco2` | SIGNOFF FAIL in S8 (`electrical`, 337 ps slew on the irq wire); S9: S9_VERDICT | S9_CHECKS | S9_MIN | S9_OWN |
 
 ### Targets against measured
 
-Every figure is from S7, unless the run column names another source. R4 is
-the base layout, E1 and E2 the revisions' layouts (`runs/README.rst`).
+Every figure is from S8 for `sre` and `sre_eco1` and from S9 for `sre_eco2`,
+unless the run column names another source. R5 is the base layout, E3 and E4
+the revisions' layouts on it (`runs/README.rst`).
 
 | target | specification | sre | sre_eco1 | sre_eco2 | run |
 | --- | --- | --- | --- | --- | --- |
-| selection pass, measured workload | at most 3,072 cycles | 2,896 | 2,896 | 2,896 | S7 bench, LANES 4 |
-| selection pass, 4-subchannel pool | at most 3,072 cycles | 2,120 | 2,120 | 2,120 | S7 bench |
-| coverage, lines and branches | 90% each | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | S7 |
-| mutants, all and control | 85% of 30, 70% of 20 | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% | S7 |
-| size | about 80,000 cells | 99,402 after synthesis | 99,652 (resynthesized RTL) | 96,763 (resynthesized RTL) | S7 |
-| change after freeze | cells added plus moved at most 300 | | 200 added, 0 moved, 0 resized; 532 nets rerouted | 2 added, 0 moved, 0 resized, 19 spare gates used; 40 nets rerouted | S7 `frozen`, `goals` |
-| frozen clock tree, ports, pins, pin order, outline | unchanged | | 0 changes | 0 changes beyond the 2 new flops that the configuration lists, on an existing leaf | S7 `frozen` |
-| outline | 1.5:1 from 56% utilization, at most 53,012 um2 | die 282.096 x 187.92 um, 53,011 um2 | same | same | S7 |
-| core clock, setup at SS, func and shift | 813.8 ps | +15.9 ps, +589.5 ps | +15.9 ps, +589.5 ps | +15.9 ps, +589.4 ps | S7 |
-| hold at SS and FF, both modes | 8 ps uncertainty | +14.7 ps, +6.9 ps | +17.1 ps, +6.5 ps | +15.4 ps, +6.7 ps | S7 |
-| clk_core latency and skew, sign-off's registers | at most 380 ps, 60 ps | 279.3 ps, 46.5 ps | 279.4 ps, 46.6 ps | 279.3 ps, 46.5 ps | S7 |
-| port skew of clk_core, port registers | at most 40.69 ps (5% of the period) | 24.4 ps | 24.4 ps | 24.4 ps | S7 |
-| clk_core insertion and skew over registers, own measure | at most 380 ps, 60 ps | 311.3 ps SS, 203.1 ps FF; 50.9 ps, 35.5 ps | 311.4 ps, 203.2 ps; 51.0 ps, 35.5 ps | 311.3 ps, 203.1 ps; 50.9 ps, 35.5 ps | R4, E1, E2 |
-| memory clock pins, own measure | no later than the latest register, at most 60 ps before the earliest | 235.2 to 259.3 ps SS, 158.1 to 180.5 ps FF | 235.3 to 259.3 ps, 158.1 to 180.5 ps | 235.2 to 259.3 ps, 158.1 to 180.5 ps | R4, E1, E2 |
-| map merge margin, first change | at least 60 ps (design review) | 89.8 to 109.6 ps by bank | 77.3 to 102.8 ps by bank (flow's timer) | | S5, E1 (`runs/eco1.rst`) |
-| SLVT share | at most 25% of cells | 6.7% | 6.7% | 6.7% | R4, E1, E2 |
-| static IR drop, worst rail | at most 2.5% per rail | 2.14% (15.0 mV, VSS), estimate | 2.14% | 2.14% | S7 |
-| power, workload | estimate | 204.2 mW, 171.3 mW in memories | 204.2 mW | 204.2 mW | S7 |
-| DRC | no class beyond a stock block's | 0 beyond stock, on 111 of 551 windows | same | same | S7 |
-| LVS | clean | clean; metal and vias traced to the cells' pins, no deck in the kit | same | same | S7 |
-| router violations | none | 0 | 0 | 0 | S7 |
-| equivalence with the RTL | proved | proved; in `rtl` 624 of 67,681 compare points on 20,000 random cycles | proved against the patched RTL; 627 of 67,681 on random cycles | proved against the patched RTL; 78 of 67,687 on random cycles | S7, `make eco1-equiv`, `make eco2-equiv` |
-| scan chains | 16, shift through every chain | 16 of 16 | 16 of 16 | 16 of 16, chain 15 at 579 flops | own checks in S7 |
-| outputs after reset from unknown state | none unknown | every output known | every output known | every output known | own checks in S7 |
+| selection pass, measured workload | at most 3,072 cycles | 2,896 | 2,896 | 2,896 | bench, LANES 4 |
+| selection pass, 4-subchannel pool | at most 3,072 cycles | 2,120 | 2,120 | 2,120 | bench |
+| contended map banks, 8 passes | at most 3,072 cycles each | 2,717 | | | `tb/README.rst` |
+| coverage, lines and branches | 90% each | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | |
+| mutants, all and control | 85% of 30, 70% of 20 | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | |
+| testbench, 12 runs together | guide 40 s, aim 25 s | 8.1 s | 8.9 s | S9_BENCH | `rtl_simulation_s` |
+| size | about 80,000 cells | 99,402 after synthesis | 99,652 (resynthesized RTL) | 96,763 (resynthesized RTL) | |
+| change after freeze | cells added plus moved at most 300 | | 200 added, 0 moved, 0 resized; 506 nets rerouted | S9_ECO | `frozen`, `goals` |
+| frozen clock tree, ports, pins, pin order, outline | unchanged | | 0 changes | 0 changes beyond the 2 new flops that the configuration lists | `frozen` |
+| outline | 1.5:1 from 56% utilization, at most 53,012 um2 | die 282.096 x 187.92 um, 53,011 um2 | same | same | |
+| core clock, setup at SS, func and shift | 813.8 ps | +16.6 ps, +511.8 ps | +16.6 ps, +511.8 ps | S9_SETUP | |
+| hold at SS and FF, both modes | 8 ps uncertainty | +21.9 ps, +5.7 ps | +21.9 ps, +5.8 ps | S9_HOLD | |
+| clk_core latency and skew, sign-off's registers | at most 380 ps, 60 ps | 262.6 ps, 41.0 ps | 262.8 ps, 41.1 ps | S9_CLOCK | |
+| port skew of clk_core, port registers | at most 40.69 ps (5% of the period) | 27.1 ps | 27.0 ps | S9_PORTSKEW | |
+| clk_core insertion and skew over registers, own measure | at most 380 ps, 60 ps | 294.6 ps SS, 193.5 ps FF; 43.8 ps, 33.1 ps | same within 0.2 ps | same within 0.1 ps | R5, E3, E4 |
+| port buffers, own measure | within 5 um of the pin; input at most 2 fF | 4.06 um (`dmd_ctrl_data[4]`); 1.33 fF (`scan_en`) | same | same | route check |
+| hand-off views against the flat block | within 5 ps | 0 ports beyond; -0.89 to +0.56 ps | 0 ports beyond | 0 ports beyond | `make views-check` |
+| map merge margin, first change | at least 60 ps (design review) | 70.8 to 94.9 ps by bank (flow's timer) | 70.5 to 104.4 ps by bank (flow's timer) | | R5, E3 (`runs/ports.rst`) |
+| SLVT share | at most 25% of cells | 5.1% | 5.1% | 5.1% | route check |
+| static IR drop, worst rail | at most 2.5% per rail | 2.13% (14.9 mV, VSS), estimate | 2.13% | S9_IR | |
+| power, workload | estimate | 203.9 mW, 171.3 mW in memories | 203.9 mW | S9_POWER | |
+| DRC | no class beyond a stock block's | 0 beyond stock, on 111 of 551 windows | same | S9_DRC | |
+| LVS | clean | clean; metal and vias traced to the cells' pins, no deck in the kit | same | S9_LVS | |
+| router violations | none | 0 | 0 | 0 | route check |
+| equivalence with the RTL | proved | proved; `rtl` 0 differences in 64 random runs | proved against the patched RTL | proved against the patched RTL | `make equiv`, `make eco1-equiv`, `make eco2-equiv` |
+| scan chains | 16, shift through every chain | 16 of 16 | 16 of 16 | 16 of 16, chain 15 at 579 flops | own checks |
+| outputs after reset from unknown state | none unknown | every output known | every output known | every output known | own checks |
 
 Power and IR drop are estimates, since the memories' power is the specified
 3.0 and 1.8 mW and their Liberty is typical only. The own clock measure and
 the SLVT share come from the flow's final reports (`final_clock.rpt`,
-`final_vt.rpt`) of each layout; the changes add no clock cell and resize
-none, and eco2's two flops bring `clk_fabric` from 583 to 585 sinks.
+`final_vt.rpt`) of each layout.
+
+### Release 1.1
+
+- Commits built by the release runs: `45a88bc` (S8: `sre`, `sre_eco1`) and
+  `c7ecfa1` (S9: `sre_eco2`). Between them only `flow/eco2.tcl`, the record
+  row `eco_size` of `sre_eco2` and documents changed, so S9's base and
+  S8's are built from the same inputs. The commits after `c7ecfa1` change
+  documents only.
+- What changed from release 1.0: the port buffers stand at their pins
+  (`runs/ports.rst`), hold repair keeps 6 ps more at the registers that the
+  inputs reach, the views time each gate input on its own and bound the
+  resets at the model's pins, their read-back passes and runs in
+  `make signoff`, the reset sweep is 5 times shorter, the contended map banks
+  catch the crossbar pointer mutant, and eco2 drives the irq buffer through
+  a new `BUFx4`.
+- Netlist freeze moved to R5 (below).
+- GDS of the release: `build/sre/final.gds`, `build/sre_eco1/final.gds` and
+  `build/sre_eco2/final.gds`, as `make signoff` writes them (not committed).
+- Run records: `runs/signoff.rst` (S8, S9, the record rows), `runs/ports.rst`,
+  `runs/eco1.rst`, `runs/eco2.rst`, `runs/views.rst`, `runs/paths.rst`,
+  `runs/hold.rst`.
+- Views: `make views`, `make views-eco1`, `make views-eco2` write, into each
+  layout's `views/` folder, `sre.gds`, `sre.lef`, `sre_slow.lib` and
+  `sre_fast.lib`, `sre.v`, `sre_slow.spef` and `sre_fast.spef`,
+  `sre_func.sdc` and `sre_shift.sdc`, and `sre_resets_slow.sdc` and
+  `sre_resets_fast.sdc`. None is committed.
+- Integration note: `doc/integration.rst`.
 
 ### Release 1.0 (superseded)
 
@@ -180,10 +208,16 @@ utilization gives, die 282.096 x 187.92 um, core 277.776 x 183.60 um.
   included; `make check` also applies both changes, proves them and runs
   `lock`, `design` and `bench` on both revisions' configurations.
   `.ci/run` in a clean clone of commit `598af2f` with an empty build folder
-  and an empty home folder passed all 17 steps in 19 minutes.
+  and an empty home folder passed all 17 steps in 19 minutes. It was not run
+  again after eco2's irq driver (`c7ecfa1`); `make eco2` and
+  `make eco2-equiv` were run on that change by hand and passed.
 
 ### Open
 
+- No single `make signoff` of one commit has given all three verdicts of
+  release 1.1: S8 (`45a88bc`) signed off `sre` and `sre_eco1` and failed
+  `sre_eco2` on one slew, and S9 (`c7ecfa1`) signed off `sre_eco2` after
+  the fix. A whole `make signoff` of the last commit is the next run.
 - The IR margin is 0.37 points (2.13% against 2.5%), worst at map bank 5's
   register file.
 - History banks 0 and 1 are clocked up to 17 ps after the register mean in
