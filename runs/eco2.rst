@@ -253,3 +253,7 @@ to the patched RTL (``make eco2-equiv``), the route check passes with the
 port measure (farthest buffer 4.06 um, largest input 1.318 fF), and
 ``make views-check-eco2`` passes with no port beyond 5 ps. The flow's final
 timing equals the base's: setup +12.0 ps at SS, hold +7.5 ps at FF.
+
+The release run S9 (``runs/signoff.rst``) signed off the revision with the
+new driver: SIGNOFF PASS with ``--release``, 31 checks passed, ``electrical``
+13 of 13, ``frozen`` 6 of 6, ``goals`` 3 of 3, and every own check passed.

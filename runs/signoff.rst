@@ -624,3 +624,34 @@ signoff/sre_eco2.toml --record -j 8 --only bench,frozen,placement,goals``
      - 96.7%, 95.0%
      - 96.7%, 95.0%
      - 96.7%, 95.0%
+
+Release run S9: sre_eco2
+------------------------
+
+S9 is ``SIGNOFF_NAMES=sre_eco2 make signoff`` in a fresh clone of commit
+``c7ecfa1``, which holds eco2's new irq driver and its record rows, with an
+empty build folder and the lock beside the checkout, started at 10:48 UTC on
+2026-12-24 with nothing else on the machine, and ended after 43 minutes. It
+rebuilt the base, whose DEF equals S8's byte for byte (``d0e9f475f7a4...``),
+and eco2 (``d76f8d87ec90...``), and ran eco2's sign-off with ``--release``
+and its own checks::
+
+   PASS flow (297 s)      PASS eco2 (77 s)
+   PASS  electrical   13 of 13 items passed
+   SIGNOFF PASS sre_eco2: 31 passed; not applicable: antenna, rebuilt, levels             2,099 s
+   PASS route-eco2, scan-eco2, reset-eco2, equiv-eco2, views-eco2, views-check-eco2
+   failed steps: none
+   9 passed, 0 failed
+
+``frozen`` passed 6 of 6 (the two new flops that the configuration lists, no
+other change to clock tree, ports, pins, pin order or outline), ``goals`` 3
+of 3 with ``eco_size`` 3, ``record`` 18 of 18 and ``faults`` 8 of 8. Its
+figures equal S8's for eco2 within 0.4 ps: setup +16.6 ps at SS and +206.6
+ps at FF, hold +21.9 and +5.7 ps, latency 262.6 ps, skew 41.0 ps, port skew
+27.1 ps, drop 2.13%, power 203.94 mW, 3 cells added and 42 nets rerouted,
+``rtl`` with 21,713 of 21,793 next states proved and no difference in 64
+random runs, and the 12 bench runs in 12.5 s.
+
+With S8 this gives SIGNOFF PASS with ``--release`` for all three names, in
+two runs of two commits. A single ``make signoff`` of ``c7ecfa1`` or later
+was not run.

@@ -34,13 +34,14 @@ lock beside it and an empty build folder (started 08:39 UTC, 2026-12-24,
 alone on the machine, sign-off at 8 jobs, 1 hour 58 minutes in all). S9 was
 `SIGNOFF_NAMES=sre_eco2 make signoff` from a clean checkout of commit
 `c7ecfa1`, which rebuilt the base and eco2 and ran eco2's sign-off and own
-checks (`runs/signoff.rst`):
+checks in 43 minutes, 9 steps passed and 0 failed. Its base DEF equals
+S8's byte for byte (`runs/signoff.rst`):
 
 | name | verdict | checks | minutes | own checks after it |
 | --- | --- | --- | --- | --- |
 | `sre` | **SIGNOFF PASS** (S8) | 30 passed, lock 2 of 2, record 17 of 17, faults 8 of 8; frozen, antenna, rebuilt, levels not applicable | 33 | floorplan, route, scan shift (16 chains), four-state reset, equivalence, views, views' read-back: 7 of 7 |
 | `sre_eco1` | **SIGNOFF PASS** (S8) | 31 passed, frozen 5 of 5, goals 3 of 3, record 18 of 18; antenna, rebuilt, levels not applicable | 36 | route, scan shift, reset, equivalence with the patched RTL, views, read-back: 6 of 6 |
-| `sre_eco2` | SIGNOFF FAIL in S8 (`electrical`, 337 ps slew on the irq wire); S9: S9_VERDICT | S9_CHECKS | S9_MIN | S9_OWN |
+| `sre_eco2` | **SIGNOFF PASS** (S9); SIGNOFF FAIL in S8 (`electrical`, 337 ps slew on the irq wire) | 31 passed, frozen 6 of 6, goals 3 of 3, record 18 of 18, electrical 13 of 13; antenna, rebuilt, levels not applicable | 35 | route, scan shift (chain 15 at 579 flops), reset, equivalence with the patched RTL, views, read-back: 6 of 6 |
 
 ### Targets against measured
 
@@ -55,24 +56,24 @@ the revisions' layouts on it (`runs/README.rst`).
 | contended map banks, 8 passes | at most 3,072 cycles each | 2,717 | | | `tb/README.rst` |
 | coverage, lines and branches | 90% each | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | |
 | mutants, all and control | 85% of 30, 70% of 20 | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | |
-| testbench, 12 runs together | guide 40 s, aim 25 s | 8.1 s | 8.9 s | S9_BENCH | `rtl_simulation_s` |
+| testbench, 12 runs together | guide 40 s, aim 25 s | 8.1 s | 8.9 s | 12.5 s | `rtl_simulation_s` |
 | size | about 80,000 cells | 99,402 after synthesis | 99,652 (resynthesized RTL) | 96,763 (resynthesized RTL) | |
-| change after freeze | cells added plus moved at most 300 | | 200 added, 0 moved, 0 resized; 506 nets rerouted | S9_ECO | `frozen`, `goals` |
+| change after freeze | cells added plus moved at most 300 | | 200 added, 0 moved, 0 resized; 506 nets rerouted | 3 added, 0 moved, 0 resized; 42 nets rerouted | `frozen`, `goals` |
 | frozen clock tree, ports, pins, pin order, outline | unchanged | | 0 changes | 0 changes beyond the 2 new flops that the configuration lists | `frozen` |
 | outline | 1.5:1 from 56% utilization, at most 53,012 um2 | die 282.096 x 187.92 um, 53,011 um2 | same | same | |
-| core clock, setup at SS, func and shift | 813.8 ps | +16.6 ps, +511.8 ps | +16.6 ps, +511.8 ps | S9_SETUP | |
-| hold at SS and FF, both modes | 8 ps uncertainty | +21.9 ps, +5.7 ps | +21.9 ps, +5.8 ps | S9_HOLD | |
-| clk_core latency and skew, sign-off's registers | at most 380 ps, 60 ps | 262.6 ps, 41.0 ps | 262.8 ps, 41.1 ps | S9_CLOCK | |
-| port skew of clk_core, port registers | at most 40.69 ps (5% of the period) | 27.1 ps | 27.0 ps | S9_PORTSKEW | |
+| core clock, setup at SS, func and shift | 813.8 ps | +16.6 ps, +511.8 ps | +16.6 ps, +511.8 ps | +16.6 ps, +511.8 ps | |
+| hold at SS and FF, both modes | 8 ps uncertainty | +21.9 ps, +5.7 ps | +21.9 ps, +5.8 ps | +21.9 ps, +5.7 ps | |
+| clk_core latency and skew, sign-off's registers | at most 380 ps, 60 ps | 262.6 ps, 41.0 ps | 262.8 ps, 41.1 ps | 262.6 ps, 41.0 ps | |
+| port skew of clk_core, port registers | at most 40.69 ps (5% of the period) | 27.1 ps | 27.0 ps | 27.1 ps | |
 | clk_core insertion and skew over registers, own measure | at most 380 ps, 60 ps | 294.6 ps SS, 193.5 ps FF; 43.8 ps, 33.1 ps | same within 0.2 ps | same within 0.1 ps | R5, E3, E4 |
 | port buffers, own measure | within 5 um of the pin; input at most 2 fF | 4.06 um (`dmd_ctrl_data[4]`); 1.33 fF (`scan_en`) | same | same | route check |
 | hand-off views against the flat block | within 5 ps | 0 ports beyond; -0.89 to +0.56 ps | 0 ports beyond | 0 ports beyond | `make views-check` |
 | map merge margin, first change | at least 60 ps (design review) | 70.8 to 94.9 ps by bank (flow's timer) | 70.5 to 104.4 ps by bank (flow's timer) | | R5, E3 (`runs/ports.rst`) |
 | SLVT share | at most 25% of cells | 5.1% | 5.1% | 5.1% | route check |
-| static IR drop, worst rail | at most 2.5% per rail | 2.13% (14.9 mV, VSS), estimate | 2.13% | S9_IR | |
-| power, workload | estimate | 203.9 mW, 171.3 mW in memories | 203.9 mW | S9_POWER | |
-| DRC | no class beyond a stock block's | 0 beyond stock, on 111 of 551 windows | same | S9_DRC | |
-| LVS | clean | clean; metal and vias traced to the cells' pins, no deck in the kit | same | S9_LVS | |
+| static IR drop, worst rail | at most 2.5% per rail | 2.13% (14.9 mV, VSS), estimate | 2.13% | 2.13% | |
+| power, workload | estimate | 203.9 mW, 171.3 mW in memories | 203.9 mW | 203.9 mW | |
+| DRC | no class beyond a stock block's | 0 beyond stock, on 111 of 551 windows | same | same | |
+| LVS | clean | clean; metal and vias traced to the cells' pins, no deck in the kit | same | same | |
 | router violations | none | 0 | 0 | 0 | route check |
 | equivalence with the RTL | proved | proved; `rtl` 0 differences in 64 random runs | proved against the patched RTL | proved against the patched RTL | `make equiv`, `make eco1-equiv`, `make eco2-equiv` |
 | scan chains | 16, shift through every chain | 16 of 16 | 16 of 16 | 16 of 16, chain 15 at 579 flops | own checks |
@@ -86,8 +87,8 @@ the SLVT share come from the flow's final reports (`final_clock.rpt`,
 ### Release 1.1
 
 - Commits built by the release runs: `45a88bc` (S8: `sre`, `sre_eco1`) and
-  `c7ecfa1` (S9: `sre_eco2`). Between them only `flow/eco2.tcl`, the record
-  row `eco_size` of `sre_eco2` and documents changed, so S9's base and
+  `c7ecfa1` (S9: `sre_eco2`). Between them only `flow/eco2.tcl`, the records
+  of `sre_eco2` written by its partial run, and documents changed, so S9's base and
   S8's are built from the same inputs. The commits after `c7ecfa1` change
   documents only.
 - What changed from release 1.0: the port buffers stand at their pins
