@@ -17,7 +17,9 @@ Every figure below names its source. Layout R5 is the routed base in
 each port's pin. The release run S8 is ``make signoff`` from a clean checkout
 of commit ``45a88bc``, which rebuilt R5 and both revisions and ended with
 SIGNOFF PASS for the base (``runs/signoff.rst``). Its figures are in
-``build/signoff/sre/report.json`` of that checkout. Figures marked R4 or S5
+``build/signoff/sre/report.json`` of that checkout. The release run S10,
+``make signoff`` of commit ``6325bc5``, rebuilt the same R5 (its DEF equal
+byte for byte) and gave the same figures for every value cited here. Figures marked R4 or S5
 come from the earlier base layout and its sign-off run, where R5 was not
 measured again.
 

@@ -250,10 +250,12 @@ queries that started at a port had to move to the port buffer:
 On R5 the stage uses 19 spare gates and adds 3 cells (2 flops and the
 buffer), moves and resizes none, and routes 38 nets again (40 on R4). The final netlist is proved equal
 to the patched RTL (``make eco2-equiv``), the route check passes with the
-port measure (farthest buffer 4.06 um, largest input 1.318 fF), and
+port measure (farthest buffer 4.06 um, largest input 1.331 fF in S10), and
 ``make views-check-eco2`` passes with no port beyond 5 ps. The flow's final
 timing equals the base's: setup +12.0 ps at SS, hold +7.5 ps at FF.
 
 The release run S9 (``runs/signoff.rst``) signed off the revision with the
 new driver: SIGNOFF PASS with ``--release``, 31 checks passed, ``electrical``
 13 of 13, ``frozen`` 6 of 6, ``goals`` 3 of 3, and every own check passed.
+The release run S10 of commit ``6325bc5`` signed it off again with the base
+and eco1 in one ``make signoff``, with the same figures (``runs/signoff.rst``).

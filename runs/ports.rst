@@ -15,13 +15,15 @@ nearest to its pin, before global placement, and fixes it there with the
 buffer and the port net dont_touch (``flow/ports.tcl``, ``doc/plan.rst``,
 Port buffers). The final stage writes ``final_ports.rpt``, and the route check
 holds each buffer within 5.0 um of its pin and each input at 2.0 fF or less.
+Its lines for R5 in the release run S10 (commit ``6325bc5``), the same in
+each revision:
 
 .. code-block:: text
 
    PASS ports/buffers: 463 ports with a buffer, 31 inputs without a load, 0 without a buffer
    PASS ports/nets: 0 port nets with more than their buffer
    PASS ports/distance: farthest buffer 4.06 um from dmd_ctrl_data[4] (at most 5.0)
-   PASS ports/capacitance: largest input 1.318 fF at scan_en, wire 0.342 and pin 0.976 fF (at most 2.0 fF)
+   PASS ports/capacitance: largest input 1.331 fF at scan_en, wire 0.354 and pin 0.976 fF (at most 2.0 fF)
 
 A first build of R5 moved the worst hold at FF in sign-off to +0.3 ps, from
 ``scan_in[14]`` to the first flop of its chain, where the flow had read

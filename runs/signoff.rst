@@ -655,3 +655,113 @@ random runs, and the 12 bench runs in 12.5 s.
 With S8 this gives SIGNOFF PASS with ``--release`` for all three names, in
 two runs of two commits. A single ``make signoff`` of ``c7ecfa1`` or later
 was not run.
+
+Release run S10: SIGNOFF PASS on all three
+------------------------------------------
+
+S10 is ``make signoff`` in a fresh clone of commit ``6325bc5`` with an empty
+build folder and the lock folder beside the checkout, started at 12:03 UTC on
+2026-12-24 with nothing else on the machine, and ended after 1 hour 39
+minutes with exit status 0. It built R5 (248 s), eco1 (69 s) and eco2
+(67 s), whose DEF files equal byte for byte those of S8 and S9 (SHA-256
+``d0e9f475f7a4...``, ``9f18332a5298...`` and ``d76f8d87ec90...``), and ran
+``signoff run signoff/NAME.toml -j 8 --release`` on each name, each followed
+by its own checks::
+
+   PASS flow (248 s)      PASS eco1 (69 s)      PASS eco2 (67 s)
+   SIGNOFF PASS sre: 30 passed; not applicable: frozen, antenna, rebuilt, levels          1,929 s
+   PASS floorplan, route, scan, reset, equiv-final, views, views-check
+   SIGNOFF PASS sre_eco1: 31 passed; not applicable: antenna, rebuilt, levels             1,766 s
+   PASS route-eco1, scan-eco1, reset-eco1, equiv-eco1, views-eco1, views-check-eco1
+   SIGNOFF PASS sre_eco2: 31 passed; not applicable: antenna, rebuilt, levels             1,688 s
+   PASS route-eco2, scan-eco2, reset-eco2, equiv-eco2, views-eco2, views-check-eco2
+   failed steps: none
+   25 passed, 0 failed
+
+Each ``report.json`` gives ``release`` true, the verdict PASS and no check
+left unrun. ``record`` passed 17 of 17 (base) and 18 of 18 (each revision),
+``faults`` 8 of 8, 7 of 7 and 8 of 8, ``frozen`` 5 of 5 and 6 of 6, and
+``goals`` 2 of 2, 3 of 3 and 3 of 3. The views' read-back passed at 5 ps in
+all three, with 0 ports beyond it. The views read from 0.92 ps less slack
+than the flat block (``ahb_hrdata[1]`` of eco2) to 0.56 ps more
+(``mac_req_subch[3]``); the base's extremes are -0.89 and +0.56 ps.
+
+Gate-level runs: ``gatesim`` ran the 12 runs from four starts on the
+synthesis and the final netlist of each name, 96 runs a name. The slowest
+took 44.9 s of wall time (``test=resets,seed=9`` on the base's final netlist
+from the all-ones start, by the simulator's own report in its log), against
+the check's limit of 20 minutes.
+
+.. list-table:: Figures of S10, from each run's ``report.json``
+   :header-rows: 1
+
+   * - figure
+     - sre
+     - sre_eco1
+     - sre_eco2
+   * - setup slack, func, SS and FF
+     - +16.6 ps, +206.9 ps
+     - +16.6 ps, +206.9 ps
+     - +16.6 ps, +206.6 ps
+   * - setup slack, shift, SS and FF (reset recovery)
+     - +511.8 ps, +653.2 ps
+     - +511.8 ps, +653.2 ps
+     - +511.8 ps, +653.2 ps
+   * - hold slack, both modes, SS and FF
+     - +21.9 ps, +5.7 ps
+     - +21.9 ps, +5.8 ps
+     - +21.9 ps, +5.7 ps
+   * - clk_core mean latency and skew at SS
+     - 262.6 ps, 41.0 ps
+     - 262.8 ps, 41.1 ps
+     - 262.6 ps, 41.0 ps
+   * - port skew
+     - 27.1 ps
+     - 27.0 ps
+     - 27.1 ps
+   * - synthesis cells (sign-off's own synthesis of the RTL)
+     - 99,402
+     - 99,652
+     - 96,763
+   * - placed cells, standard-cell area
+     - 113,292, 17,829 um2
+     - 113,492, 17,851 um2
+     - 113,295, 17,829 um2
+   * - wire length
+     - 891,341 um
+     - 892,690 um
+     - 891,749 um
+   * - cells added, moved, resized; nets rerouted
+     -
+     - 200, 0, 0; 506
+     - 3, 0, 0; 42
+   * - power (workload)
+     - 203.94 mW
+     - 203.94 mW
+     - 203.94 mW
+   * - static drop, VSS
+     - 2.13%
+     - 2.13%
+     - 2.13%
+   * - ``rtl``: next states proved, random runs
+     - 21,710 of 21,791; 0 differences in 64 runs
+     - 21,711 of 21,791; 0 differences
+     - 21,713 of 21,793; 0 differences
+   * - 12 bench runs together (``rtl_simulation_s``)
+     - 9.6 s
+     - 7.1 s
+     - 7.1 s
+   * - mutants caught, all and control
+     - 96.7%, 95.0%
+     - 96.7%, 95.0%
+     - 96.7%, 95.0%
+   * - coverage, lines and branches
+     - 99.4%, 98.7%
+     - 99.4%, 98.7%
+     - 99.4%, 98.7%
+
+Every figure of the base and eco1 equals S8's, and every figure of eco2
+equals S9's, except the bench's run time, which is a measure of the machine,
+and the count of next states that ``rtl`` proved for eco1 (21,165 in S8). This
+is release 1.1: one ``make signoff`` of one commit with SIGNOFF PASS for all
+three names and every own check passing.

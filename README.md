@@ -22,31 +22,25 @@ in the east. `runs/images/routing.png` shows the wiring use over the die.
 
 Release 1.1 holds the base layout R5, which puts a buffer at each port's
 pin, and the two revisions changed after netlist freeze, rebuilt on it.
-**All three are signed off with `--release`: `sre` and `sre_eco1` in the
-release run S8, `sre_eco2` in the release run S9, and every own check of
-both runs passed, the views' read-back included.** S8 failed `sre_eco2` on
-one slew; its change script was mended, and S9 signed off that revision
-alone (see Release 1.1). No single `make signoff` of one commit has yet
-given all three verdicts.
+**All three are signed off with `--release` in one run: the release run S10,
+`make signoff` of commit `6325bc5`, gave SIGNOFF PASS for `sre`, `sre_eco1`
+and `sre_eco2`, and every own check passed, the views' read-back included.**
 
-S8 was `make signoff` from a clean checkout of commit `45a88bc`, with the
-lock beside it and an empty build folder (started 08:39 UTC, 2026-12-24,
-alone on the machine, sign-off at 8 jobs, 1 hour 58 minutes in all). S9 was
-`SIGNOFF_NAMES=sre_eco2 make signoff` from a clean checkout of commit
-`c7ecfa1`, which rebuilt the base and eco2 and ran eco2's sign-off and own
-checks in 43 minutes, 9 steps passed and 0 failed. Its base DEF equals
-S8's byte for byte (`runs/signoff.rst`):
+S10 was `make signoff` from a clean checkout of commit `6325bc5`, with the
+lock beside it and an empty build folder (started 12:03 UTC, 2026-12-24,
+alone on the machine, sign-off at 8 jobs, 1 hour 39 minutes in all, 25 steps
+passed and 0 failed). Its three DEF files equal those of the earlier release
+runs S8 and S9 byte for byte (`runs/signoff.rst`):
 
 | name | verdict | checks | minutes | own checks after it |
 | --- | --- | --- | --- | --- |
-| `sre` | **SIGNOFF PASS** (S8) | 30 passed, lock 2 of 2, record 17 of 17, faults 8 of 8; frozen, antenna, rebuilt, levels not applicable | 33 | floorplan, route, scan shift (16 chains), four-state reset, equivalence, views, views' read-back: 7 of 7 |
-| `sre_eco1` | **SIGNOFF PASS** (S8) | 31 passed, frozen 5 of 5, goals 3 of 3, record 18 of 18; antenna, rebuilt, levels not applicable | 36 | route, scan shift, reset, equivalence with the patched RTL, views, read-back: 6 of 6 |
-| `sre_eco2` | **SIGNOFF PASS** (S9); SIGNOFF FAIL in S8 (`electrical`, 337 ps slew on the irq wire) | 31 passed, frozen 6 of 6, goals 3 of 3, record 18 of 18, electrical 13 of 13; antenna, rebuilt, levels not applicable | 35 | route, scan shift (chain 15 at 579 flops), reset, equivalence with the patched RTL, views, read-back: 6 of 6 |
+| `sre` | **SIGNOFF PASS** | 30 passed, lock 2 of 2, record 17 of 17, faults 8 of 8; frozen, antenna, rebuilt, levels not applicable | 32 | floorplan, route, scan shift (16 chains), four-state reset, equivalence, views, views' read-back: 7 of 7 |
+| `sre_eco1` | **SIGNOFF PASS** | 31 passed, frozen 5 of 5, goals 3 of 3, record 18 of 18; antenna, rebuilt, levels not applicable | 29 | route, scan shift, reset, equivalence with the patched RTL, views, read-back: 6 of 6 |
+| `sre_eco2` | **SIGNOFF PASS** | 31 passed, frozen 6 of 6, goals 3 of 3, record 18 of 18, electrical 13 of 13; antenna, rebuilt, levels not applicable | 28 | route, scan shift (chain 15 at 579 flops), reset, equivalence with the patched RTL, views, read-back: 6 of 6 |
 
 ### Targets against measured
 
-Every figure is from S8 for `sre` and `sre_eco1` and from S9 for `sre_eco2`,
-unless the run column names another source. R5 is the base layout, E3 and E4
+Every figure is from S10 unless the run column names another source. R5 is the base layout, E3 and E4
 the revisions' layouts on it (`runs/README.rst`).
 
 | target | specification | sre | sre_eco1 | sre_eco2 | run |
@@ -56,7 +50,8 @@ the revisions' layouts on it (`runs/README.rst`).
 | contended map banks, 8 passes | at most 3,072 cycles each | 2,717 | | | `tb/README.rst` |
 | coverage, lines and branches | 90% each | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | |
 | mutants, all and control | 85% of 30, 70% of 20 | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | |
-| testbench, 12 runs together | guide 40 s, aim 25 s | 8.1 s | 8.9 s | 12.5 s | `rtl_simulation_s` |
+| testbench, 12 runs together | guide 40 s, aim 25 s | 9.6 s | 7.1 s | 7.1 s | `rtl_simulation_s` |
+| slowest gate-level run | at most 5 minutes; the check stops a run at 20 | 44.9 s | 43.4 s | 39.8 s | `gatesim` logs |
 | size | about 80,000 cells | 99,402 after synthesis | 99,652 (resynthesized RTL) | 96,763 (resynthesized RTL) | |
 | change after freeze | cells added plus moved at most 300 | | 200 added, 0 moved, 0 resized; 506 nets rerouted | 3 added, 0 moved, 0 resized; 42 nets rerouted | `frozen`, `goals` |
 | frozen clock tree, ports, pins, pin order, outline | unchanged | | 0 changes | 0 changes beyond the 2 new flops that the configuration lists | `frozen` |
@@ -86,11 +81,10 @@ the SLVT share come from the flow's final reports (`final_clock.rpt`,
 
 ### Release 1.1
 
-- Commits built by the release runs: `45a88bc` (S8: `sre`, `sre_eco1`) and
-  `c7ecfa1` (S9: `sre_eco2`). Between them only `flow/eco2.tcl`, the records
-  of `sre_eco2` written by its partial run, and documents changed, so S9's base and
-  S8's are built from the same inputs. The commits after `c7ecfa1` change
-  documents only.
+- Commit built by the release run: `6325bc5` (S10, 2026-12-24). The commits
+  after it change documents only. The earlier runs S8 (`45a88bc`, which
+  failed `sre_eco2` on one slew at the irq buffer) and S9 (`c7ecfa1`,
+  `sre_eco2` alone after the fix) are kept in `runs/signoff.rst`.
 - What changed from release 1.0: the port buffers stand at their pins
   (`runs/ports.rst`), hold repair keeps 6 ps more at the registers that the
   inputs reach, the views time each gate input on its own and bound the
@@ -101,7 +95,7 @@ the SLVT share come from the flow's final reports (`final_clock.rpt`,
 - Netlist freeze moved to R5 (below).
 - GDS of the release: `build/sre/final.gds`, `build/sre_eco1/final.gds` and
   `build/sre_eco2/final.gds`, as `make signoff` writes them (not committed).
-- Run records: `runs/signoff.rst` (S8, S9, the record rows), `runs/ports.rst`,
+- Run records: `runs/signoff.rst` (S8, S9, S10, the record rows), `runs/ports.rst`,
   `runs/eco1.rst`, `runs/eco2.rst`, `runs/views.rst`, `runs/paths.rst`,
   `runs/hold.rst`.
 - Views: `make views`, `make views-eco1`, `make views-eco2` write, into each
@@ -215,10 +209,6 @@ utilization gives, die 282.096 x 187.92 um, core 277.776 x 183.60 um.
 
 ### Open
 
-- No single `make signoff` of one commit has given all three verdicts of
-  release 1.1: S8 (`45a88bc`) signed off `sre` and `sre_eco1` and failed
-  `sre_eco2` on one slew, and S9 (`c7ecfa1`) signed off `sre_eco2` after
-  the fix. A whole `make signoff` of the last commit is the next run.
 - The IR margin is 0.37 points (2.13% against 2.5%), worst at map bank 5's
   register file.
 - History banks 0 and 1 are clocked up to 17 ps after the register mean in
