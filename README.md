@@ -202,10 +202,9 @@ utilization gives, die 282.096 x 187.92 um, core 277.776 x 183.60 um.
   `--release`, followed by its own checks, the views and their read-back
   included; `make check` also applies both changes, proves them and runs
   `lock`, `design` and `bench` on both revisions' configurations.
-  `.ci/run` in a clean clone of commit `598af2f` with an empty build folder
-  and an empty home folder passed all 17 steps in 19 minutes. It was not run
-  again after eco2's irq driver (`c7ecfa1`); `make eco2` and
-  `make eco2-equiv` were run on that change by hand and passed.
+  `.ci/run` in a clean clone of commit `d8143e1` (the release commit's tree
+  with documents after it) with an empty build folder and an empty home
+  folder passed all 17 steps in 18 minutes.
 
 ### Open
 
