@@ -4,8 +4,9 @@ source $::env(FLOW_DIR)/ports.tcl
 set reports $::env(REPORTS_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# the frozen base's routed database, its fill taken out, global routes taken from its wires
-proc eco_open {} {
+# the routed database that the change starts from, global routes taken from its wires. Its fill is taken out for a
+# change that places cells, and kept for one in metal only.
+proc eco_open {{keep_fill 0}} {
   global block dbu base_cells base_places platform
   read_db $::env(BASE_DIR)/final.odb
   set ::clock_tree_built 1
@@ -14,7 +15,9 @@ proc eco_open {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  remove_fillers
+  if {!$keep_fill} {
+    remove_fillers
+  }
   file copy -force $::env(BASE_DIR)/reports/scan_chains.rpt $::env(REPORTS_DIR)/scan_chains.rpt
 
   # cell names, masters and places of the base, to count what the change adds, resizes and moves
@@ -90,17 +93,10 @@ proc eco_cell {master name near} {
   return $inst
 }
 
-# new and resized cells are legalized with every other cell of the base locked in place; wires of the nets whose
-# pins changed or moved are taken out and routed again
-proc eco_finish {changed_nets} {
-  global block base_cells base_places reports platform
+# new and resized cells are legalized with every other cell of the base locked in place
+proc eco_legalize {} {
+  global block base_cells reports
 
-  # a change reaches a port only through the buffer at its pin
-  check_port_nets
-
-  # no design-wide repair here: on global-route parasitics the base's paths read a few ps worse than on its
-  # extracted wires, and hold repair then buffered 530 of them in a change that touched nothing. A change sizes
-  # its own cells and mends its own paths.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -115,6 +111,11 @@ proc eco_finish {changed_nets} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose -report_file_name $reports/eco_check_placement.rpt
+}
+
+# wires of the nets whose pins changed or moved are taken out and routed again; returns those nets by name
+proc eco_route {changed_nets} {
+  global block base_cells base_places reports
 
   # nets to route again: those named by the change, and every net on a new, resized or moved cell
   set rerouted [dict create]
@@ -158,9 +159,13 @@ proc eco_finish {changed_nets} {
     global_route -start_incremental
     global_route -end_incremental
   }
+  return $rerouted
+}
 
-  # fill, supplies, the router's check
-  filler_placement $::env(FILL_CELLS)
+# supplies, checks, the change's size against its start, the database, netlist and reports
+proc eco_close {rerouted} {
+  global block base_cells base_places reports platform
+
   global_connect
   check_placement -verbose -report_file_name $reports/final_check_placement.rpt
   detailed_route -check_only -output_drc $reports/final_drc.rpt
@@ -170,7 +175,7 @@ proc eco_finish {changed_nets} {
   puts "router violations: $violations"
   puts "wiring faults: [check_wiring]"
 
-  # the change's size against the base
+  # the change's size
   set added 0
   set resized 0
   set moved 0
@@ -230,4 +235,18 @@ proc eco_finish {changed_nets} {
   write_port_report $reports/final_ports.rpt
   unset_case_analysis [get_ports {scan_en test_mode}]
   report_corner_slack final_test_free $reports/final_slack_test_free.rpt
+}
+
+# a change that adds cells: legalized, routed, filled again
+proc eco_finish {changed_nets} {
+  # a change reaches a port only through the buffer at its pin
+  check_port_nets
+
+  # no design-wide repair here: on global-route parasitics the base's paths read a few ps worse than on its
+  # extracted wires, and hold repair then buffered 530 of them in a change that touched nothing. A change sizes
+  # its own cells and mends its own paths.
+  eco_legalize
+  set rerouted [eco_route $changed_nets]
+  filler_placement $::env(FILL_CELLS)
+  eco_close $rerouted
 }
