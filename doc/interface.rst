@@ -311,6 +311,11 @@ The request fields are captured at acceptance. The pass runs on the
 configuration that the core held at acceptance, together with the pool size N
 and the top level T (see Registers).
 
+The window length W of a request is 1 to 256 and the pool size N is at most
+27. A request with W of 0 or above 256, and a pass on a pool size above 27,
+are outside the interface. Their result is not specified, and the rules of
+this section, the number of candidates C included, do not apply to them.
+
 Projection. Each table entry that is valid, has P not 0, and has a distance
 ``d = (mac_req_start - r) mod 65536`` between 1 and 2,047 is projected. Its
 occurrences are the slots ``r + jP`` that fall in the window, at offsets
@@ -330,11 +335,12 @@ order in which updates reach one map entry is free. A test must accept any of
 the tied priorities. The map is all zero at the start of every pass.
 
 Candidates. A candidate is a slot offset o (0 to W - 1) and a first subchannel
-s with ``s + L <= N``. There are ``C = W * (N - L + 1)`` candidates, or none
-when L is 0 or larger than N. The candidate's level is the highest map level
-among subchannels s to s + L - 1 at offset o, and its priority is the priority
-stored with that level; when several subchannels hold the highest level, the
-lowest of them gives the priority.
+s with ``s + L <= N``. With W from 1 to 256 and N at most 27 there are
+``C = W * (N - L + 1)`` candidates, or none when L is 0 or larger than N. The
+candidate's level is the highest map level among subchannels s to s + L - 1 at
+offset o, and its priority is the priority stored with that level; when
+several subchannels hold the highest level, the lowest of them gives the
+priority.
 
 RSSI metric. For a candidate at slot ``c = mac_req_start + o`` the samples are
 taken from the history, with "now" the number of the slot open at acceptance
@@ -386,7 +392,7 @@ zero and ignore writes. There are no error responses.
    * - 0x004
      - ``CONFIG``
      - RW
-     - [4:0] top level T, reset 31; [12:8] pool size N, reset 27
+     - [4:0] top level T, reset 31; [12:8] pool size N, 0 to 27, reset 27
    * - 0x008
      - ``STATUS``
      - RO
@@ -407,6 +413,10 @@ zero and ignore writes. There are no error responses.
      - ``THR``
      - RW
      - threshold dB codes, reset 0x50 (80 dB); ``THR[p][q]`` is byte q mod 4 of the word at 0x040 + 8p + 4(q div 4)
+
+``CONFIG`` stores and reads back any value of N that is written. A pool size
+above 27 is outside the interface, and the result of a pass on it is not
+specified.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and its enable are both high.
 The status registers take the summary of each pass when its last beat has been
@@ -488,7 +498,8 @@ Revisions
 ---------
 
 Each revision below changes the base revision described above, after netlist
-freeze. Neither revision contains the other.
+freeze. Revision eco3 contains revision eco2. Revisions eco1 and eco2 do not
+contain each other, and eco3 does not contain eco1.
 
 Revision eco1: higher priority on an equal level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -600,3 +611,45 @@ or neither bit when its report was already taken.
      - bit 1 is cleared
    * - any summary and a write of 1 to ``IRQ_STATUS[0]`` in one cycle
      - bit 0 is set, as in the base revision
+
+Revision eco3: pool size and window length limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision eco3 contains revision eco2 and gives a defined result to the pool
+sizes and window lengths that the base revision leaves outside the interface.
+All that is not named here is as in revision eco2.
+
+No register is added or removed. The rules are as follows.
+
+* Pool size. A write to ``CONFIG`` with a value above 27 in bits [12:8]
+  stores N = 27, and a read of ``CONFIG`` then returns 27 in these bits.
+  T is stored as written. N is therefore never above 27.
+* Window length above 256. A request with W from 257 to 511 is taken as
+  W = 256 at acceptance. Its result beats and its summary equal those of the
+  same request with W = 256.
+* Window length 0. A request with W = 0 has no candidate. Its pass sends one
+  beat with ``mac_res_last`` and ``mac_res_empty`` high, the candidate fields
+  zero, ``mac_res_threshold`` 0 and ``mac_res_short`` low, whatever L, the
+  period and the configuration are. Its summary gives k = 0 and not short in
+  ``STATUS`` and 0 in ``COUNTS``. It sets ``IRQ_STATUS[0]`` and leaves
+  ``IRQ_STATUS[1]`` as it was.
+
+With these rules the candidates of every request follow the base revision's
+formula ``C = W * (N - L + 1)``, with W above 256 counted as 256.
+
+.. list-table:: Meeting points of revision eco3
+   :header-rows: 1
+   :widths: 50 50
+
+   * - requests that meet
+     - outcome
+   * - AHB write of N above 27 to ``CONFIG`` during a pass
+     - N is stored as 27 and reads as 27 at once. The write starts a copy
+       that is taken when the pass ends, and the pass keeps its pool size
+   * - AHB write of N above 27 while a copy is pending
+     - held in wait states until the copy is taken, as any write, then
+       stored as 27
+   * - MAC request with W above 256
+     - accepted as any request, and its pass is the pass with W = 256
+   * - MAC request with W = 0
+     - accepted as any request, and its pass sends the one empty beat above

@@ -1,7 +1,17 @@
 # functional changes after netlist freeze: each is a set of patches in eco/NAME, applied to a copy of the
-# design under build/sre_NAME/src, and a scripted stage flow/NAME.tcl on the frozen base's routed database
-ECO_REVISIONS = eco1 eco2
-ECO_BASE_DIR = build/$(DESIGN)
+# design under build/sre_NAME/src, and a scripted stage flow/NAME.tcl on the routed database it starts from
+ECO_REVISIONS = eco1 eco2 eco3
+
+# eco3 contains eco2 and goes into the metal of eco2's layout
+ECO_PATCHES = $(or $(ECO_PATCHES_$(1)),$(1))
+ECO_PATCHES_eco3 = eco2 eco3
+ECO_START = $(or $(ECO_START_$(1)),build/$(DESIGN))
+ECO_START_eco3 = build/$(DESIGN)_eco2
+ECO_START_TARGET = $(or $(ECO_START_TARGET_$(1)),build/$(DESIGN)/final.def)
+ECO_START_TARGET_eco3 = eco2
+
+# a change in metal only reports the layers whose wiring it changed, the masks of the stepping
+ECO_METAL_ONLY = eco3
 ECO_TARGETS = $(foreach name,$(ECO_REVISIONS),$(name)-source $(name)-bench $(name)-synth $(name) $(name)-equiv)
 
 .PHONY: eco-sources ecos $(ECO_TARGETS)
@@ -11,7 +21,7 @@ eco-sources: $(addsuffix -source,$(ECO_REVISIONS))
 ecos: $(ECO_REVISIONS)
 
 $(addsuffix -source,$(ECO_REVISIONS)): %-source:
-	python3 scripts/eco_source.py $* --out build/sre_$*/src
+	python3 scripts/eco_source.py $(call ECO_PATCHES,$*) --out build/sre_$*/src
 
 # the lock, the revision's design checks and its testbench runs in sign-off
 $(addsuffix -bench,$(ECO_REVISIONS)): %-bench: %-source
@@ -21,8 +31,9 @@ $(addsuffix -bench,$(ECO_REVISIONS)): %-bench: %-source
 $(addsuffix -synth,$(ECO_REVISIONS)): %-synth: %-source
 	$(MAKE) --no-print-directory BUILD_DIR=build/sre_$* RTL_FILE_LIST=build/sre_$*/src/rtl/files.f build/sre_$*/synth.v
 
-# the change on the base's routed database, to GDS
-$(ECO_REVISIONS): %: %-synth $(ECO_BASE_DIR)/final.def
+# the change on the routed database it starts from, to GDS
+.SECONDEXPANSION:
+$(ECO_REVISIONS): %: %-synth $$(call ECO_START_TARGET,$$*)
 	$(MAKE) --no-print-directory ECO_NAME=$* eco-stage
 
 # the changed netlist against the patched RTL
@@ -32,8 +43,9 @@ $(addsuffix -equiv,$(ECO_REVISIONS)): %-equiv: %-synth
 
 ifdef ECO_NAME
 ECO_DIR = build/sre_$(ECO_NAME)
+ECO_BASE_DIR = $(call ECO_START,$(ECO_NAME))
 ECO_INPUTS = $(SDC_FILE) flow/load_corners.tcl flow/rc.tcl flow/reports.tcl flow/ports.tcl flow/eco.tcl flow/$(ECO_NAME).tcl \
-  $(ECO_BASE_DIR)/final.def
+  $(ECO_BASE_DIR)/final.def $(if $(filter $(ECO_NAME),$(ECO_METAL_ONLY)),scripts/eco_layers.py)
 
 .PHONY: eco-stage
 eco-stage: $(ECO_DIR)/final.gds
@@ -50,6 +62,8 @@ $(ECO_DIR)/final.def: $(ECO_DIR)/eco.inputs
 	  ECO_NAME=$(ECO_NAME) $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/$(ECO_NAME).tcl > $(ECO_DIR)/logs/eco.log 2>&1 \
 	  || { rm -f $@; tail -20 $(ECO_DIR)/logs/eco.log; exit 1; }; \
 	echo "$(ECO_NAME) $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/logs/times.txt
+	$(if $(filter $(ECO_NAME),$(ECO_METAL_ONLY)),python3 scripts/eco_layers.py $(ECO_BASE_DIR)/final.def $@ \
+	  > $(ECO_DIR)/reports/eco_layers.rpt || { rm -f $@; exit 1; })
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
 	env FLOW_HOME=$(FLOW_HOME) MACROS="$(MACROS)" DESIGN=$(DESIGN) GDS_DEF=$(ECO_DIR)/final.def GDS_FILE=$@ \

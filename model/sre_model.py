@@ -29,6 +29,18 @@ CONFIG_MASK = 0x1F1F
 CONFIG_RESET = (27 << 8) | 31
 THR_RESET = 0x50505050
 
+# revision eco3: a larger pool size is stored as 27, a longer window taken as 256 slots
+POOL_LIMIT = 27
+WINDOW_LIMIT = 256
+
+# the changes that each revision holds; eco3 contains eco2
+REVISION_CHANGES = {
+    "base": (),
+    "eco1": ("eco1",),
+    "eco2": ("eco2",),
+    "eco3": ("eco2", "eco3"),
+}
+
 # minimum waits in core cycles that make an outcome independent of timing
 WAIT_RECORD = 48
 WAIT_SWEEP = 400
@@ -155,7 +167,7 @@ def rssi_averages(history_written, history_codes, now, slot, period):
 def merge_tie(mask, bit, revision):
     # The base keeps whichever tied priority arrives first, so the mask allows each of them. Revision eco1 keeps
     # the higher priority (the lower code), so the mask holds exactly one.
-    if revision == "eco1":
+    if "eco1" in REVISION_CHANGES[revision]:
         return min(mask, bit)
     return mask | bit
 
@@ -242,6 +254,7 @@ def evaluate_pass(table, history_written, history_codes, now, config, start, len
 class SreModel:
     def __init__(self, revision="base"):
         self.revision = revision
+        self.changes = REVISION_CHANGES[revision]
         self.config_register = CONFIG_RESET
         self.thr_registers = [THR_RESET] * THR_WORDS
         self.irq_status = 0
@@ -393,6 +406,10 @@ class SreModel:
             return []
         self.sweeping = False
         self.copy_bits_stale = False
+        # Revision eco3 takes a longer window as 256 slots. W = 0 needs no rule, since a window without slots has
+        # no candidate and so gives one empty beat.
+        if "eco3" in self.changes:
+            length = min(length, WINDOW_LIMIT)
         results = []
         for config in dict.fromkeys(self.config_options):
             result = evaluate_pass(self.table, self.history_written, self.history_codes, self.open_slot,
@@ -424,14 +441,14 @@ class SreModel:
         else:
             self.status_known = False
         self.irq_status |= IRQ_DONE
-        if self.revision == "eco2":
+        if "eco2" in self.changes:
             self._report_short(state.results)
         self.status_settling = True
         self.status_copy_known = True
 
     # revision eco2: sticky short-pass bit, set with the pass-done bit when the summary is short
     def irq_bits(self):
-        return IRQ_DONE | IRQ_SHORT if self.revision == "eco2" else IRQ_DONE
+        return IRQ_DONE | IRQ_SHORT if "eco2" in self.changes else IRQ_DONE
 
     def _report_short(self, results):
         shorts = {result.short for result in results}
@@ -475,6 +492,8 @@ class SreModel:
                 self.end_pass()
         if address == ADDRESS_CONFIG:
             self.config_register = data & CONFIG_MASK
+            if "eco3" in self.changes and self.config_register >> 8 > POOL_LIMIT:
+                self.config_register = POOL_LIMIT << 8 | self.config_register & 31
         elif ADDRESS_THR <= address < ADDRESS_THR + 4 * THR_WORDS:
             self.thr_registers[(address - ADDRESS_THR) >> 2] = data & MASK32
         elif address == ADDRESS_IRQ_STATUS:

@@ -620,3 +620,88 @@ def test_eco1_cases_replay(tmp_path):
     assert gen_cases.check_case(tmp_path / "merge.hex", "base") != []
     committed = Path(__file__).resolve().parent.parent / "tests" / "cases" / "eco1" / "merge.hex"
     assert (tmp_path / "merge.hex").read_text() == committed.read_text()
+
+
+# revision eco3: pool sizes above 27 and window lengths outside 1 to 256
+
+def test_eco3_contains_eco2():
+    model = short_pass_model("eco3")
+    run_short(model)
+    assert model.ahb_read(ADDRESS_IRQ_STATUS) == (IRQ_DONE | IRQ_SHORT, MASK32)
+    model.ahb_write(ADDRESS_IRQ_ENABLE, 0xFFFFFFFF)
+    assert model.ahb_read(ADDRESS_IRQ_ENABLE) == (IRQ_DONE | IRQ_SHORT, MASK32)
+    model.ahb_write(ADDRESS_IRQ_STATUS, IRQ_SHORT)
+    assert model.ahb_read(ADDRESS_IRQ_STATUS) == (IRQ_DONE, MASK32)
+
+
+@pytest.mark.parametrize("pool", range(32))
+def test_eco3_config_write_stores_at_most_27(pool):
+    for revision, stored in (("eco3", min(pool, 27)), ("eco2", pool), ("base", pool)):
+        model = SreModel(revision)
+        model.ahb_write(ADDRESS_CONFIG, 0xFFFFE0E0 | pool << 8 | (31 - pool))
+        assert model.ahb_read(ADDRESS_CONFIG) == (stored << 8 | (31 - pool), MASK32)
+        assert model.fabric_config().pool == stored
+
+
+def limits_model(revision, pool=27, top=31):
+    # estimates on subchannels 0 to 30, a reservation of period 3 on subchannels 24 to 30 and one of period 1 on 0 to 19
+    model = SreModel(revision)
+    model.ahb_write(ADDRESS_CONFIG, pool << 8 | top)
+    for index in range(16):
+        model.ahb_write(ADDRESS_THR + 4 * index, 0x1E1E1E1E)
+    model.poll()
+    model.wait(400)
+    model.slot(10)
+    for subchannel in range(31):
+        model.estimate(1, subchannel, *lanes_for(10404 if subchannel % 3 else 25281))
+    model.slot(11)
+    model.control(control_word(999, 24, 7, 3, 2))
+    model.control(control_word(998, 0, 20, 1, 4))
+    model.wait(48)
+    return model
+
+
+def test_eco3_pool_above_27_passes_as_27():
+    expected = limits_model("eco3").request(1000, 40, 2, 0, 0)[0]
+    assert expected.candidates == 40 * 26
+    for pool in (28, 31):
+        result = limits_model("eco3", pool).request(1000, 40, 2, 0, 0)[0]
+        assert (result.beats, result.summary()) == (expected.beats, expected.summary())
+        assert limits_model("eco2", pool).request(1000, 40, 2, 0, 0)[0].candidates == 40 * (pool - 1)
+
+
+@pytest.mark.parametrize("length", [257, 300, 384, 511])
+def test_eco3_long_window_passes_as_256(length):
+    expected = limits_model("eco3").request(1000, 256, 1, 0, 0)[0]
+    result = limits_model("eco3").request(1000, length, 1, 0, 0)[0]
+    assert (result.beats, result.summary()) == (expected.beats, expected.summary())
+    assert limits_model("eco2").request(1000, length, 1, 0, 0)[0].candidates == 27 * length
+
+
+@pytest.mark.parametrize("subchannels, period", [(1, 0), (2, 100), (27, 0), (0, 0), (28, 0)])
+def test_eco3_zero_window_gives_one_empty_beat(subchannels, period):
+    model = limits_model("eco3", top=0)
+    assert model.request(1002, 1, 2, 0, 0)[0].short
+    model.wait(200)
+    model.ahb_write(ADDRESS_IRQ_STATUS, IRQ_DONE | IRQ_SHORT)
+    model.ahb_write(ADDRESS_IRQ_ENABLE, IRQ_SHORT)
+    result = model.request(1002, 0, subchannels, 0, period)[0]
+    assert result.beats == [Beat(0, 0, 0, 1, 0, True, True, 0, False)]
+    assert (result.map_updates, result.summary()) == (0, (0, False, 0, 0))
+    model.wait(200)
+    assert model.ahb_read(ADDRESS_STATUS) == (1 << 24, MASK32)
+    assert model.ahb_read(ADDRESS_COUNTS) == (0, MASK32)
+    assert model.ahb_read(ADDRESS_IRQ_STATUS) == (IRQ_DONE, MASK32)
+    assert model.irq() is False
+
+
+def test_eco3_cases_replay(tmp_path):
+    import gen_cases
+
+    names = ["empty", "config"]
+    gen_cases.generate(tmp_path, names, report=None, revision="eco3")
+    assert gen_cases.check_case(tmp_path / "config.hex", "eco2") != []
+    for name in names:
+        assert gen_cases.check_case(tmp_path / f"{name}.hex", "eco3") == []
+        committed = Path(__file__).resolve().parent.parent / "tests" / "cases" / "eco3" / f"{name}.hex"
+        assert (tmp_path / f"{name}.hex").read_text() == committed.read_text()

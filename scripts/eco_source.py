@@ -7,15 +7,16 @@ import subprocess
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("revision")
+# a revision that contains an earlier one is named after it, as in "eco2 eco3"
+parser.add_argument("revisions", nargs="+")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 root = pathlib.Path.cwd()
-patches = root / "eco" / args.revision
 out = pathlib.Path(args.out)
-if not patches.is_dir():
-    sys.exit(f"FAIL no folder eco/{args.revision}")
+for revision in args.revisions:
+    if not (root / "eco" / revision).is_dir():
+        sys.exit(f"FAIL no folder eco/{revision}")
 
 # fresh copy of the base sources
 staging = out.with_name(out.name + ".part")
@@ -25,8 +26,9 @@ for folder in ("rtl", "tb"):
     shutil.copytree(root / folder, staging / folder)
 shutil.copy(root / "design.json", staging / "design.json")
 
-# patches in name order, each against the base tree
-for patch in sorted(patches.glob("*.patch")):
+# patches of each revision in name order, on the tree that the revisions before it left
+patches = [patch for revision in args.revisions for patch in sorted((root / "eco" / revision).glob("*.patch"))]
+for patch in patches:
     result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch", "-i", str(patch.resolve())],
                             cwd=staging, capture_output=True, text=True)
     if result.returncode != 0:

@@ -1228,6 +1228,100 @@ def case_empty_eco2(case):
     short_interrupt_tests(case)
 
 
+# revision eco3: pool sizes above 27 and window lengths outside 1 to 256
+
+def same_results(results, expected, what):
+    if [(result.beats, result.summary()) for result in results] != [(result.beats, result.summary()) for result in expected]:
+        raise ValueError(f"{what}: the model gives another result")
+
+
+def pool_limit_tests(case):
+    case.comment("every pool size written to CONFIG and read back, sizes above 27 as 27")
+    for pool in range(32):
+        case.write_config(31 - pool, pool)
+        case.read(ADDRESS_CONFIG)
+    case.poll()
+
+    case.comment("reservations on subchannels 20 to 23 and 24 to 30")
+    case.write_thresholds(tilted_rows(30))
+    case.poll()
+    full_slot(case, 506, 27)
+    case.control(520, 24, 7, 20, 2)
+    case.control(515, 20, 4, 50, 1)
+
+    case.comment("passes with N of 31 and 28 equal those with N of 27")
+    passes = {}
+    for pool in (31, 28, 27):
+        case.write_config(31, pool)
+        case.poll()
+        case.read(ADDRESS_CONFIG)
+        passes[pool] = [case.request(530, 64, 1, 1, 100), case.request(530, 16, 4, 2, 20)]
+        case.read_summary()
+    for pool in (31, 28):
+        for request in range(2):
+            same_results(passes[pool][request], passes[27][request], f"pool size {pool}")
+
+    case.comment("pool size 30 written during a pass: read back as 27, copied when the pass ends")
+    case.write_config(31, 20)
+    case.poll()
+    case.wait(WAIT_STATUS)
+    case.request(530, 256, 1, 1, 100, concurrent=True)
+    case.midpass(32)
+    case.write_config(31, 30)
+    case.read(ADDRESS_CONFIG)
+    case.read(ADDRESS_STATUS)
+    case.end_midpass()
+    case.poll()
+    same_results(case.request(530, 64, 1, 1, 100), passes[27][0], "pool size 30 during a pass")
+    case.read_summary()
+
+
+def long_window_tests(case):
+    case.comment("windows longer than 256 slots are taken as 256")
+    for subchannels, priority, period, lengths in ((1, 1, 100, (257, 384, 511)), (3, 4, 20, (449,))):
+        expected = case.request(530, 256, subchannels, priority, period)
+        case.read_summary()
+        for length in lengths:
+            results = case.request(530, length, subchannels, priority, period)
+            case.read_summary()
+            same_results(results, expected, f"window of {length} slots")
+
+
+def zero_window_tests(case):
+    both = IRQ_DONE | IRQ_SHORT
+    case.comment("window of length 0: one empty beat with k 0, not short, and no candidate")
+    case.slot(620)
+    for subchannel in range(20):
+        case.estimate_code(1, subchannel, 58)
+    case.slot(621)
+    case.control(3990, 0, 20, 1, 6)
+    near_pass(case)
+    case.read_summary()
+    case.write(ADDRESS_IRQ_STATUS, both)
+    case.write(ADDRESS_IRQ_ENABLE, IRQ_SHORT)
+    for subchannels, period in ((2, 0), (1, 100), (0, 0)):
+        case.request(4000, 0, subchannels, 7, period)
+        case.read_summary()
+        case.check_irq()
+    case.write(ADDRESS_IRQ_ENABLE, both)
+    case.check_irq()
+    case.comment("the same request with a window of 2 slots is short")
+    near_pass(case)
+    case.read_summary()
+    case.check_irq()
+
+
+def case_config_eco3(case):
+    case_config(case)
+    pool_limit_tests(case)
+    long_window_tests(case)
+
+
+def case_empty_eco3(case):
+    case_empty_eco2(case)
+    zero_window_tests(case)
+
+
 def case_merge_eco1(case):
     case_merge(case)
     tie_break_tests(case)
@@ -1249,6 +1343,7 @@ CASES = (
 REVISION_CASES = {
     "eco1": {"merge": case_merge_eco1},
     "eco2": {"empty": case_empty_eco2},
+    "eco3": {"empty": case_empty_eco3, "config": case_config_eco3},
 }
 
 
