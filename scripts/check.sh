@@ -34,9 +34,9 @@ step route-check make route-check
 step scan make scan-sim
 step reset make reset-sim
 step equiv-final make equiv NETLIST=build/sre/final.v
-# the functional changes on the routed base: each revision's sign-off configuration with its bench, the
+# the functional changes on the routed layouts they start from: each revision's sign-off configuration with its bench, the
 # scripted stage to GDS, and the changed netlist proved equal to the patched RTL
-for eco in eco1 eco2; do
+for eco in eco1 eco2 eco3; do
   step "$eco-bench" make "$eco-bench"
   step "$eco" make "$eco"
   step "$eco-equiv" make "$eco-equiv"

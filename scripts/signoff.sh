@@ -1,5 +1,5 @@
 #!/bin/bash
-# the whole sign-off of the release: the base and both changed revisions built to GDS, the sign-off
+# the whole sign-off of the release: the base and the changed revisions built to GDS, the sign-off
 # command on each layout in turn, and the project's own checks on each, its views and their read-back included
 set -u
 cd "$(dirname "$0")/.."
@@ -7,8 +7,8 @@ mkdir -p build/signoff-steps
 jobs=${SIGNOFF_FULL_JOBS:-8}
 # SIGNOFF_FLAGS passes --release (the default) or --record to the sign-off command
 flags=${SIGNOFF_FLAGS---release}
-# SIGNOFF_NAMES narrows the run to some of sre, sre_eco1 and sre_eco2
-names=${SIGNOFF_NAMES:-sre sre_eco1 sre_eco2}
+# SIGNOFF_NAMES narrows the run to some of sre, sre_eco1, sre_eco2 and sre_eco3
+names=${SIGNOFF_NAMES:-sre sre_eco1 sre_eco2 sre_eco3}
 # SIGNOFF_OWN_ONLY=1 leaves the sign-off command out and runs only the builds and the own checks; such a run
 # is no sign-off
 own_only=${SIGNOFF_OWN_ONLY:-0}
