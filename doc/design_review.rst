@@ -270,3 +270,48 @@ started, and five faults were found in it.
        candidate at level 0.
      - the contended map banks of ``workload`` (``tb/README.rst``), sign-off
        ``mutants``
+
+Review of release 1.2
+---------------------
+
+Release 1.2 adds revision eco3, which contains eco2 and closes the pool sizes
+and window lengths that the base leaves undefined, made in metal only on
+eco2's layout. Its plan was reviewed before the work started, and three faults
+were found in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A request with W = 0 still stepped 256 slots and counted 6,912
+       candidates at level 0 (N = 27, L = 1), so the MAC got 64 beats on
+       slots that the window does not hold.
+     - high
+     - W = 0 clears the candidate flag of the evaluation, so the pass sends
+       the one empty beat of a pass without candidates.
+     - the W = 0 pass of the ``empty`` run on eco3, ``make eco3-equiv``
+   * - M2
+     - The length bits share no accept net. Gating one accept net for the
+       length clamp would also gate the captures of bit 8 and of the other
+       request fields that it drives, and hang a W = 256 pass or capture
+       W = 256 as 0.
+     - high
+     - The accept pins of the captures of bits 7 to 0 move to a new net of
+       their own, found by query from the port buffers, and every other load
+       keeps its accept net.
+     - the passes with W = 256 and W = 257 to 511 of the ``config`` run on
+       eco3, ``make eco3-equiv``
+   * - M3
+     - A NAND2 with one input on the island's tie net, which is low, is a
+       constant 1 and not an inverter.
+     - medium
+     - Inverters come from spare inverters and from XNOR2 gates with one
+       input on the tie net. An AOI21 with B on it serves as a NAND2.
+     - ``make eco3-equiv``, and the ``config`` and ``empty`` runs on eco3's
+       final netlist in sign-off ``gatesim``

@@ -391,7 +391,7 @@ Netlist freeze
 
 The netlist is frozen at commit ``93de747``. Its routed database is
 ``build/sre/final.odb`` (layout R5), which ``make final`` rebuilds from that
-commit, and both functional changes start from it. From the freeze on, a
+commit, and the revisions eco1 and eco2 start from it. From the freeze on, a
 change to the base needs a reason from a report, a review or a failing test,
 and both changed revisions are then rebuilt and signed off again.
 
@@ -419,8 +419,11 @@ register already holds the threshold level, the counts and the short flag.
 Functional changes after netlist freeze
 ---------------------------------------
 
-Each change is a scripted stage on the routed database of the frozen base,
-and each starts from that database on its own. Its RTL and testbench change is
+Each change is a scripted stage on a routed database. Revisions eco1 and eco2
+each start from the database of the frozen base on their own. Revision eco3
+contains eco2 and starts from eco2's database, whose base layers are final, so
+it is made in metal only (Revision eco3 below). A revision's RTL and testbench
+change is
 a patch in ``eco/``, which make applies to a copy of the sources under
 ``build/sre_NAME/src``, and ``interface.rst`` gives its rule under Revisions.
 The base sources and scripts stay as they are, so make still rebuilds the base.
@@ -654,3 +657,184 @@ from 3 to 5 sinks) and its scan enable net. In scan chain 15 they follow
 SI of ``short_enable``, whose QN drives the SI of ``done_seen``. The chain goes
 from 577 to 579 flops. No clock buffer is added or moved, and the other chains
 do not change. The figures of the built stage are in ``runs/eco2.rst``.
+
+Revision eco3: pool and window limits in metal only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision eco2 is the next stepping, so its cells, their places, the fill and
+the taps are final, and eco3 goes into the wiring alone. The stage
+``flow/eco3.tcl`` opens eco2's routed database (``build/sre_eco2/final.odb``)
+with its fill in place, creates, removes, moves and resizes no cell, and takes
+the new logic from the spare gates of ``spare_regs``. The island's tie net is
+low, so an input left on it is a 0. An XNOR2 with one input on it is an
+inverter and an AOI21 with B on it is a NAND2. An AOI21 with both A inputs on
+one net is a NOR2 whose pull-up is stronger than the spare NOR2's. A NAND2
+with an input on the tie net is a constant 1 and is never used that way.
+
+The stage finds every point by query, from the port buffers over repair
+buffers and inverters, and from the registers, which keep their RTL names.
+
+.. list-table:: Terms of eco2's netlist that the change uses
+   :header-rows: 1
+   :widths: 35 65
+
+   * - term
+     - in eco2's netlist
+   * - write data of the pool bits
+     - the input of each ``cfg_pool`` bit's capture gate (an AO221, AO33 or
+       AO32 before the flop) that lies on a true copy of ``ahb_hwdata[12:8]``
+       after its port buffer. The net between the port's pair of inverters
+       gives the inverse.
+   * - length bits and accept
+     - the capture of each ``pass_length`` bit is an AO32 behind its hold
+       buffers. The port bit enters one product, and the other pin of that
+       product is a copy of the accept term. The three copy nets trace back
+       over repair buffers and inverters to one NAND2 of valid and ready,
+       whose output is the inverse of accept.
+   * - registered length
+     - for each ``pass_length`` bit, the inverter after its QN with the most
+       setup slack, which is the bit in true polarity
+   * - candidate flag
+     - the D net of ``u_avg.cand_any``, the AO32 that selects the divider's
+       result in the DIVIDE state
+
+The new functions and their gates:
+
+* the pool bits 2 to 0 of a CONFIG write take ``d2 and not (d4 and d3)``,
+  ``d1 or (d4 and d3 and d2)`` and ``d0 or (d4 and d3 and d2)``, which store
+  27 for 28 to 31. Bits 4 and 3 pass unchanged;
+* the accept pin of the captures of length bits 7 to 0 moves to
+  ``accept and not L8``, a new net driven by an AOI21 with both A inputs on
+  ``mac_req_length[8]`` and B on the inverse of accept. A request with bit 8
+  set then captures bits 7 to 0 as 0, which is W = 256. The accept nets keep
+  all their other loads, bit 8's capture among them, so W = 256 is captured
+  whole and no other capture changes;
+* ``cand_any`` takes ``D and not zero``, where ``zero`` is the NOR tree of the
+  registered length bits 7 to 0 with bit 8 inverted.
+
+.. list-table:: Spare gates used by eco3
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - function
+     - NAND2
+     - NOR2
+     - XNOR2
+     - AOI21
+     - INV
+   * - pool clamp
+     - 3
+     -
+     -
+     - 2
+     - 1
+   * - length clamp
+     -
+     -
+     -
+     - 1
+     -
+   * - zero window
+     - 1
+     - 5
+     - 1
+     - 2
+     - 1
+   * - total
+     - 4
+     - 5
+     - 1
+     - 5
+     - 2
+
+Timing is closed by the choice of gate, input and source net, with no new or
+resized cell. The length clamp lies on the MAC port paths, which have 50% of
+the core period. The inverse of accept is taken at the NAND2 itself, not at
+the repair inverters behind it, which would cost about 55 ps on a path that
+had 65 ps of slack, and it drives the AOI21's B input, the faster one. Each
+registered length bit is taken from its copy with the most slack, since these
+nets also feed the projection's paths with 21 to 49 ps of slack. Bit 8 is
+inverted from its copy by a spare XNOR2 and not taken at the flop's QN, which
+cost the projection 21 ps in a trial. The stage times the paths through the
+change before and after on extracted wires (``reports/eco_paths.rpt``); the
+figures are in ``runs/eco3.rst``.
+
+Only the nets whose pins change lose their wires, and they are routed again
+incrementally. Their old wires already run up to M7, so M1 to M7 and the vias
+V1 to V6 change, and V7, M8, V8 and M9 stay. ``scripts/eco_layers.py`` compares
+the wiring of every net with eco2's and writes ``reports/eco_layers.rpt``, and
+the sign-off configuration keeps those four layers frozen.
+
+Spare gates
+~~~~~~~~~~~
+
+Each island holds 10 gates of each kind. The table gives the gates that each
+revision uses and those that are left after eco3 (eco3 contains eco2, so the
+two add up on the same island).
+
+.. list-table:: Spare gates by island
+   :header-rows: 1
+   :widths: 22 26 13 13 13 13
+
+   * - island
+     - kind
+     - eco1
+     - eco2
+     - eco3
+     - left
+   * - ``spare_regs``
+     - NAND2
+     -
+     - 6
+     - 4
+     - 0
+   * -
+     - NOR2
+     -
+     - 4
+     - 5
+     - 1
+   * -
+     - XNOR2
+     -
+     -
+     - 1
+     - 9
+   * -
+     - AOI21
+     -
+     - 4
+     - 5
+     - 1
+   * -
+     - INV
+     -
+     - 5
+     - 2
+     - 3
+   * - ``spare_map0`` to ``spare_map3``
+     - each kind
+     -
+     -
+     -
+     - 10
+   * - ``spare_map4`` to ``spare_map7``
+     - INV
+     - 1
+     -
+     -
+     - 9
+   * -
+     - NAND2, NOR2, XNOR2, AOI21
+     -
+     -
+     -
+     - 10
+
+Revision eco1 could not have gone in metal only on these islands. It adds 24
+gates to each map bank (4 merges of an O2A1O1I, two OAI21, a MAJ, a MAJI and
+an AND2), and none of these is one of the five spare kinds. Built from them, a
+merge takes about 19 gates (3 for the O2A1O1I, 3 for each OAI21, 4 for each of
+MAJ and MAJI, 2 for the AND2), so about 76 a bank, against the 50 gates of the
+bank's island. The merge path would also run to an island 10 to 40 um away
+while it has to keep 60 ps of slack.

@@ -173,10 +173,21 @@ none. Routed runs report the flow's own slack on extracted parasitics.
      - 0
      - 31,447
      - ``eco2.rst`` (2 cells added; 3 with the irq driver of ``c7ecfa1``)
+   * - E5
+     - change eco3 on E4, metal only, routed, GDS
+     - 4
+     - +12.0
+     - 0
+     - +7.5 (FF)
+     - 
+     - 0
+     - 31,447
+     - ``eco3.rst``
 
 The cell area is that of the standard cells and memories that placement
 reports (design area). E1 and E2 are the scripted stages of the two
-functional changes on the routed base R4, E3 and E4 the same stages on R5; they route incrementally, so no
+functional changes on the routed base R4, E3 and E4 the same stages on R5, and E5 the change eco3 in metal
+only on E4's database; they route incrementally, so no
 global route overflow is reported, and their figures come from the stage's
 final reports (``final_slack.rpt``, ``final_area.rpt``). The choice of LANES is recorded in ``lanes.rst``.
 
