@@ -537,9 +537,12 @@ bit back after the chain's length, inverted where the table says so.
 Revisions and views
 -------------------
 
-The block has three revisions. The two functional changes are made on the
-routed base after netlist freeze, keep its outline, ports, pins, pin order
-and clock tree, and add or move at most 300 cells each (``plan.rst``).
+The block has four revisions. The functional changes eco1 and eco2 are made
+on the routed base after netlist freeze, and eco3, which contains eco2, is
+made in metal only on eco2's layout. Each keeps the outline, ports, pins, pin
+order and clock tree of the layout it starts from and adds or moves at most
+300 cells (``plan.rst``). eco3 adds, moves and resizes none, and keeps eco2's
+cells, fill, taps and the layers V7 to M9.
 
 .. list-table::
    :header-rows: 1
@@ -564,8 +567,14 @@ and clock tree, and add or move at most 300 cells each (``plan.rst``).
        and ``irq`` is also high while both are set
      - two scan flops join chain 15 after ``irq_status``, which takes it
        from 577 to 579 flops
+   * - eco3
+     - unchanged
+     - as eco2. A ``CONFIG`` write of a pool size above 27 stores 27, a
+       request with W above 256 is taken as W = 256, and a request with
+       W = 0 gives one empty beat
+     - as eco2
 
-Neither change contains the other. The figures in this note are those of the
+eco1 and eco2 do not contain each other, and eco3 contains eco2. The figures in this note are those of the
 base revision. Each change has its own flow reports and sign-off run, and the
 length and inversion of its chains are in its own ``scan_chains.rpt`` and
 ``chains.hex``.
@@ -591,6 +600,9 @@ targets take as it is and never rebuild.
    * - eco2
      - ``make views-eco2``
      - ``build/sre_eco2/views/``
+   * - eco3
+     - ``make views-eco3``
+     - ``build/sre_eco3/views/``
 
 Each folder holds the layout (``sre.gds``), the netlist without fill and taps
 (``sre.v``), the abstract (``sre.lef``), the timing models and parasitics at
@@ -603,8 +615,8 @@ the mean clock arrival, so a top that times the block by its model turns them
 into numbers with that register's arrival at each corner. ``make
 views-check`` compares the models' port slacks with the flat block, with the
 reset bounds applied as a top applies them, and ``runs/views.rst`` gives its
-result. On R5 and both revisions every port agrees within 0.9 ps at SS and
-FF. The models are written with each gate input timed on its own, as
+result. On R5 and the revisions eco1 and eco2 every port agrees within 0.9 ps
+at SS and FF. The models are written with each gate input timed on its own, as
 sign-off's timer times the block. A top that times two inputs on one net as
 switching together must write its own model of the block, since this one
 does not describe that timing.
