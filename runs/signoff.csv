@@ -46,3 +46,19 @@ sre_eco2,setup_slack_ns,0.016574
 sre_eco2,synth_cells,96763
 sre_eco2,timed_endpoints,91752
 sre_eco2,wire_length_um,891742
+sre_eco3,bench_selection_cycles,2896
+sre_eco3,bench_selection_cycles_narrow,2120
+sre_eco3,cell_area_um2,17829.5
+sre_eco3,core_area_um2,50999.7
+sre_eco3,die_area_um2,53011.5
+sre_eco3,eco_size,0
+sre_eco3,excepted_endpoints,2280
+sre_eco3,exceptions,16
+sre_eco3,hold_slack_ns,0.005694
+sre_eco3,max_delays_ns,0.8138
+sre_eco3,period_ns,0.8138
+sre_eco3,power_mw,203.942
+sre_eco3,setup_slack_ns,0.016574
+sre_eco3,synth_cells,99531
+sre_eco3,timed_endpoints,91752
+sre_eco3,wire_length_um,892590

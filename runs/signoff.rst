@@ -765,3 +765,30 @@ equals S9's, except the bench's run time, which is a measure of the machine,
 and the count of next states that ``rtl`` proved for eco1 (21,165 in S8). This
 is release 1.1: one ``make signoff`` of one commit with SIGNOFF PASS for all
 three names and every own check passing.
+
+Record rows of eco3
+-------------------
+
+Revision eco3 had no rows. They were written by a whole run with
+``--record`` of commit ``9305994`` on the layout of ``make eco3``
+(``build/sre_eco3``, DEF ``4a6d9b3ca9f4``), alone on the machine:
+
+.. code-block:: text
+
+   signoff run signoff/sre_eco3.toml --record -j 8 --out build/signoff/sre_eco3
+   PASS  frozen       10 of 10 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sre_eco3: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+It took 38 minutes 47 seconds. Its figures equal eco2's in S10 for setup
+(+16.6 ps at SS), hold (+5.7 ps at FF), latency (262.6 ps), skew (40.9 ps
+against 41.0), port skew (27.1 ps), power (203.94 mW), drop (2.13%) and cell
+area (17,829 um2). Wire length is 892,590 um against 891,742 um, and
+``eco_size`` is 0. The 12 bench runs took 13.7 s (``rtl_simulation_s``), since
+the ``config`` and ``empty`` runs of eco3 hold more passes. The slowest
+gate-level run took 59.4 s of wall time (``test=resets,seed=9`` on the final
+netlist from random start 3). ``rtl`` proved all but 79 of 67,687 compare
+points, which rest on 20,000 random cycles with no difference.
