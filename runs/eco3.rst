@@ -6,7 +6,9 @@ lengths 0 and above 256 (``doc/interface.rst``, Revisions). The stage
 ``flow/eco3.tcl`` ran by ``make eco3`` on eco2's routed database
 (``build/sre_eco2/final.odb``, DEF ``d76f8d87ec90``, which eco2 builds from
 layout R5) and wrote ``build/sre_eco3`` in 32 s with 4 threads. Its DEF is
-``4a6d9b3ca9f4``. The figures below come from commit ``9305994``.
+``4a6d9b3ca9f4``. The figures below come from commit ``9305994``. The release
+run S12 (``runs/signoff.rst``) rebuilt the same DEF and gave SIGNOFF PASS with
+the same figures.
 
 Change
 ------

@@ -792,3 +792,72 @@ the ``config`` and ``empty`` runs of eco3 hold more passes. The slowest
 gate-level run took 59.4 s of wall time (``test=resets,seed=9`` on the final
 netlist from random start 3). ``rtl`` proved all but 79 of 67,687 compare
 points, which rest on 20,000 random cycles with no difference.
+
+Release run S12: SIGNOFF PASS on all four
+-----------------------------------------
+
+S12 is ``make signoff`` in a fresh clone of commit ``e53cc67`` with an empty
+build folder and the lock folder beside the checkout, started at 19:24 UTC on
+2026-12-24 with nothing else on the machine, and ended after 2 hours 44
+minutes with exit status 0. It built R5 (262 s), eco1 (66 s), eco2 (63 s)
+and eco3 (80 s). The DEF files of R5, eco1 and eco2 equal those of S10 byte
+for byte, and eco3's equals that of its record run (``4a6d9b3ca9f4...``)::
+
+   SIGNOFF PASS sre: 30 passed; not applicable: frozen, antenna, rebuilt, levels          2,074 s
+   SIGNOFF PASS sre_eco1: 31 passed; not applicable: antenna, rebuilt, levels             2,223 s
+   SIGNOFF PASS sre_eco2: 31 passed; not applicable: antenna, rebuilt, levels             2,284 s
+   SIGNOFF PASS sre_eco3: 31 passed; not applicable: antenna, rebuilt, levels             2,409 s
+   failed steps: none
+   33 passed, 0 failed
+
+Each ``report.json`` gives ``release`` true, the verdict PASS and no check
+left unrun. ``record`` passed 17 of 17 (base) and 18 of 18 (each revision),
+``frozen`` 5, 6 and 10 of their items, and ``goals`` 2, 3, 3 and 3. The own
+checks passed on all four, the views' read-back at 5 ps with 0 ports beyond
+it. eco3's views read from 0.93 ps less slack than the flat block
+(``ahb_hrdata[1]``) to 0.56 ps more (``mac_req_subch[3]``).
+
+.. list-table:: Figures of S12 that differ between names or from S10
+   :header-rows: 1
+
+   * - figure
+     - sre
+     - sre_eco1
+     - sre_eco2
+     - sre_eco3
+   * - setup slack, func, SS and FF
+     - +16.6 ps, +206.9 ps
+     - +16.6 ps, +206.9 ps
+     - +16.6 ps, +206.6 ps
+     - +16.6 ps, +200.6 ps
+   * - hold slack, both modes, SS and FF
+     - +21.9 ps, +5.7 ps
+     - +21.9 ps, +5.8 ps
+     - +21.9 ps, +5.7 ps
+     - +21.9 ps, +5.7 ps
+   * - clk_core mean latency and skew at SS
+     - 262.6 ps, 41.0 ps
+     - 262.8 ps, 41.1 ps
+     - 262.6 ps, 41.0 ps
+     - 262.6 ps, 40.9 ps
+   * - change size and nets rerouted
+     -
+     - 200, 506
+     - 3, 42
+     - 0, 43
+   * - 12 bench runs together (``rtl_simulation_s``)
+     - 10.5 s
+     - 9.8 s
+     - 11.8 s
+     - 12.0 s
+   * - slowest gate-level run, wall time
+     - 46.5 s
+     - 57.9 s
+     - 54.0 s
+     - 49.8 s
+
+The other figures equal S10's in the three names it had (shift setup
++511.8 ps, port skew 27.0 to 27.1 ps, power 203.94 mW, drop 2.13%, mutants
+96.7% and 95.0%, coverage 99.4% and 98.7%), and eco3's equal eco2's. This is
+release 1.2: one ``make signoff`` of one commit with SIGNOFF PASS for all
+four names and every own check passing.

@@ -20,66 +20,111 @@ in the east. `runs/images/routing.png` shows the wiring use over the die.
 
 ## Status
 
-Release 1.1 holds the base layout R5, which puts a buffer at each port's
-pin, and the two revisions changed after netlist freeze, rebuilt on it.
-**All three are signed off with `--release` in one run: the release run S10,
-`make signoff` of commit `6325bc5`, gave SIGNOFF PASS for `sre`, `sre_eco1`
-and `sre_eco2`, and every own check passed, the views' read-back included.**
+Release 1.2 holds the base layout R5, the revisions eco1 and eco2 changed on
+it after netlist freeze, and the revision eco3, which contains eco2 and is
+made in metal only on eco2's layout. **All four are signed off with
+`--release` in one run: the release run S12, `make signoff` of commit
+`e53cc67`, gave SIGNOFF PASS for `sre`, `sre_eco1`, `sre_eco2` and
+`sre_eco3`, and every own check passed, the views' read-back included.**
 
-S10 was `make signoff` from a clean checkout of commit `6325bc5`, with the
-lock beside it and an empty build folder (started 12:03 UTC, 2026-12-24,
-alone on the machine, sign-off at 8 jobs, 1 hour 39 minutes in all, 25 steps
-passed and 0 failed). Its three DEF files equal those of the earlier release
-runs S8 and S9 byte for byte (`runs/signoff.rst`):
+S12 was `make signoff` from a clean checkout of commit `e53cc67`, with the
+lock beside it and an empty build folder (started 19:24 UTC, 2026-12-24,
+alone on the machine, sign-off at 8 jobs, 2 hours 44 minutes in all, 33 steps passed and 0 failed). Its
+DEF files of R5, eco1 and eco2 equal those of S10 byte for byte, and eco3's
+equals that of the run that wrote its record rows (`runs/signoff.rst`):
 
 | name | verdict | checks | minutes | own checks after it |
 | --- | --- | --- | --- | --- |
-| `sre` | **SIGNOFF PASS** | 30 passed, lock 2 of 2, record 17 of 17, faults 8 of 8; frozen, antenna, rebuilt, levels not applicable | 32 | floorplan, route, scan shift (16 chains), four-state reset, equivalence, views, views' read-back: 7 of 7 |
-| `sre_eco1` | **SIGNOFF PASS** | 31 passed, frozen 5 of 5, goals 3 of 3, record 18 of 18; antenna, rebuilt, levels not applicable | 29 | route, scan shift, reset, equivalence with the patched RTL, views, read-back: 6 of 6 |
-| `sre_eco2` | **SIGNOFF PASS** | 31 passed, frozen 6 of 6, goals 3 of 3, record 18 of 18, electrical 13 of 13; antenna, rebuilt, levels not applicable | 28 | route, scan shift (chain 15 at 579 flops), reset, equivalence with the patched RTL, views, read-back: 6 of 6 |
+| `sre` | **SIGNOFF PASS** | 30 passed, lock 2 of 2, record 17 of 17, faults 8 of 8; frozen, antenna, rebuilt, levels not applicable | 35 | floorplan, route, scan shift (16 chains), four-state reset, equivalence, views, views' read-back: 7 of 7 |
+| `sre_eco1` | **SIGNOFF PASS** | 31 passed, frozen 5 of 5, goals 3 of 3, record 18 of 18; antenna, rebuilt, levels not applicable | 37 | route, scan shift, reset, equivalence with the patched RTL, views, read-back: 6 of 6 |
+| `sre_eco2` | **SIGNOFF PASS** | 31 passed, frozen 6 of 6, goals 3 of 3, record 18 of 18, electrical 13 of 13; antenna, rebuilt, levels not applicable | 38 | route, scan shift (chain 15 at 579 flops), reset, equivalence with the patched RTL, views, read-back: 6 of 6 |
+| `sre_eco3` | **SIGNOFF PASS** | 31 passed, frozen 10 of 10, goals 3 of 3 (eco_size 0), record 18 of 18; antenna, rebuilt, levels not applicable | 40 | route, scan shift, reset, equivalence with the RTL of both patches, views, read-back: 6 of 6 |
 
 ### Targets against measured
 
-Every figure is from S10 unless the run column names another source. R5 is the base layout, E3 and E4
-the revisions' layouts on it (`runs/README.rst`).
+Every figure is from S12 unless the run column names another source. R5 is the base layout, E3 and E4
+the revisions' layouts on it, and E5 eco3's layout on E4 (`runs/README.rst`).
 
-| target | specification | sre | sre_eco1 | sre_eco2 | run |
-| --- | --- | --- | --- | --- | --- |
-| selection pass, measured workload | at most 3,072 cycles | 2,896 | 2,896 | 2,896 | bench, LANES 4 |
-| selection pass, 4-subchannel pool | at most 3,072 cycles | 2,120 | 2,120 | 2,120 | bench |
-| contended map banks, 8 passes | at most 3,072 cycles each | 2,717 | | | `tb/README.rst` |
-| coverage, lines and branches | 90% each | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | |
-| mutants, all and control | 85% of 30, 70% of 20 | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | |
-| testbench, 12 runs together | guide 40 s, aim 25 s | 9.6 s | 7.1 s | 7.1 s | `rtl_simulation_s` |
-| slowest gate-level run | at most 5 minutes; the check stops a run at 20 | 44.9 s | 43.4 s | 39.8 s | `gatesim` logs |
-| size | about 80,000 cells | 99,402 after synthesis | 99,652 (resynthesized RTL) | 96,763 (resynthesized RTL) | |
-| change after freeze | cells added plus moved at most 300 | | 200 added, 0 moved, 0 resized; 506 nets rerouted | 3 added, 0 moved, 0 resized; 42 nets rerouted | `frozen`, `goals` |
-| frozen clock tree, ports, pins, pin order, outline | unchanged | | 0 changes | 0 changes beyond the 2 new flops that the configuration lists | `frozen` |
-| outline | 1.5:1 from 56% utilization, at most 53,012 um2 | die 282.096 x 187.92 um, 53,011 um2 | same | same | |
-| core clock, setup at SS, func and shift | 813.8 ps | +16.6 ps, +511.8 ps | +16.6 ps, +511.8 ps | +16.6 ps, +511.8 ps | |
-| hold at SS and FF, both modes | 8 ps uncertainty | +21.9 ps, +5.7 ps | +21.9 ps, +5.8 ps | +21.9 ps, +5.7 ps | |
-| clk_core latency and skew, sign-off's registers | at most 380 ps, 60 ps | 262.6 ps, 41.0 ps | 262.8 ps, 41.1 ps | 262.6 ps, 41.0 ps | |
-| port skew of clk_core, port registers | at most 40.69 ps (5% of the period) | 27.1 ps | 27.0 ps | 27.1 ps | |
-| clk_core insertion and skew over registers, own measure | at most 380 ps, 60 ps | 294.6 ps SS, 193.5 ps FF; 43.8 ps, 33.1 ps | same within 0.2 ps | same within 0.1 ps | R5, E3, E4 |
-| port buffers, own measure | within 5 um of the pin; input at most 2 fF | 4.06 um (`dmd_ctrl_data[4]`); 1.33 fF (`scan_en`) | same | same | route check |
-| hand-off views against the flat block | within 5 ps | 0 ports beyond; -0.89 to +0.56 ps | 0 ports beyond | 0 ports beyond | `make views-check` |
-| map merge margin, first change | at least 60 ps (design review) | 70.8 to 94.9 ps by bank (flow's timer) | 70.5 to 104.4 ps by bank (flow's timer) | | R5, E3 (`runs/ports.rst`) |
-| SLVT share | at most 25% of cells | 5.1% | 5.1% | 5.1% | route check |
-| static IR drop, worst rail | at most 2.5% per rail | 2.13% (14.9 mV, VSS), estimate | 2.13% | 2.13% | |
-| power, workload | estimate | 203.9 mW, 171.3 mW in memories | 203.9 mW | 203.9 mW | |
-| DRC | no class beyond a stock block's | 0 beyond stock, on 111 of 551 windows | same | same | |
-| LVS | clean | clean; metal and vias traced to the cells' pins, no deck in the kit | same | same | |
-| router violations | none | 0 | 0 | 0 | route check |
-| equivalence with the RTL | proved | proved; `rtl` 0 differences in 64 random runs | proved against the patched RTL | proved against the patched RTL | `make equiv`, `make eco1-equiv`, `make eco2-equiv` |
-| scan chains | 16, shift through every chain | 16 of 16 | 16 of 16 | 16 of 16, chain 15 at 579 flops | own checks |
-| outputs after reset from unknown state | none unknown | every output known | every output known | every output known | own checks |
+| target | specification | sre | sre_eco1 | sre_eco2 | sre_eco3 | run |
+| --- | --- | --- | --- | --- | --- | --- |
+| selection pass, measured workload | at most 3,072 cycles | 2,896 | 2,896 | 2,896 | 2,896 | bench, LANES 4 |
+| selection pass, 4-subchannel pool | at most 3,072 cycles | 2,120 | 2,120 | 2,120 | 2,120 | bench |
+| contended map banks, 8 passes | at most 3,072 cycles each | 2,717 | | | | `tb/README.rst` |
+| coverage, lines and branches | 90% each | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | |
+| mutants, all and control | 85% of 30, 70% of 20 | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | |
+| testbench, 12 runs together | guide 40 s, aim 25 s | 10.5 s | 9.8 s | 11.8 s | 12.0 s | `rtl_simulation_s` |
+| slowest gate-level run | at most 5 minutes; the check stops a run at 20 | 46.5 s | 57.9 s | 54.0 s | 49.8 s | `gatesim` logs |
+| size | about 80,000 cells | 99,402 after synthesis | 99,652 (resynthesized RTL) | 96,763 (resynthesized RTL) | 99,531 (resynthesized RTL) | |
+| change after freeze | cells added plus moved at most 300 | | 200 added, 0 moved, 0 resized; 506 nets rerouted | 3 added, 0 moved, 0 resized; 42 nets rerouted | in metal only on eco2: 0 added, 0 moved, 0 resized; 43 nets rerouted; 17 spare gates | `frozen`, `goals` |
+| frozen layout | unchanged | | clock tree, ports, pins, pin order, outline: 0 changes | the same, 0 changes beyond the 2 new flops that the configuration lists | base layers (cells, fill, taps), clock tree, ports, pins, pin order, outline, and V7, M8, V8, M9 against eco2: 0 changes | `frozen` |
+| outline | 1.5:1 from 56% utilization, at most 53,012 um2 | die 282.096 x 187.92 um, 53,011 um2 | same | same | same | |
+| core clock, setup at SS, func and shift | 813.8 ps | +16.6 ps, +511.8 ps | +16.6 ps, +511.8 ps | +16.6 ps, +511.8 ps | +16.6 ps, +511.8 ps | |
+| hold at SS and FF, both modes | 8 ps uncertainty | +21.9 ps, +5.7 ps | +21.9 ps, +5.8 ps | +21.9 ps, +5.7 ps | +21.9 ps, +5.7 ps | |
+| MAC port paths through the length clamp, setup at SS | 50% of the period | | | +65.1 ps (`mac_req_valid`), +152.6 ps (`mac_req_length`) | +48.6 ps, +74.9 ps | E4, E5 flow timing (`runs/eco3.rst`) |
+| clk_core latency and skew, sign-off's registers | at most 380 ps, 60 ps | 262.6 ps, 41.0 ps | 262.8 ps, 41.1 ps | 262.6 ps, 41.0 ps | 262.6 ps, 40.9 ps | |
+| port skew of clk_core, port registers | at most 40.69 ps (5% of the period) | 27.1 ps | 27.0 ps | 27.1 ps | 27.1 ps | |
+| clk_core insertion and skew over registers, own measure | at most 380 ps, 60 ps | 294.6 ps SS, 193.5 ps FF; 43.8 ps, 33.1 ps | same within 0.2 ps | same within 0.1 ps | same within 0.4 ps | R5, E3, E4, E5 |
+| port buffers, own measure | within 5 um of the pin; input at most 2 fF | 4.06 um (`dmd_ctrl_data[4]`); 1.33 fF (`scan_en`) | same | same | same | route check |
+| hand-off views against the flat block | within 5 ps | 0 ports beyond; -0.89 to +0.56 ps | 0 ports beyond | 0 ports beyond | 0 ports beyond | `make views-check` |
+| map merge margin, first change | at least 60 ps (design review) | 70.8 to 94.9 ps by bank (flow's timer) | 70.5 to 104.4 ps by bank (flow's timer) | | | R5, E3 (`runs/ports.rst`) |
+| SLVT share | at most 25% of cells | 5.1% | 5.1% | 5.1% | 5.1% | route check |
+| static IR drop, worst rail | at most 2.5% per rail | 2.13% (14.9 mV, VSS), estimate | 2.13% | 2.13% | 2.13% | |
+| power, workload | estimate | 203.9 mW, 171.3 mW in memories | 203.9 mW | 203.9 mW | 203.9 mW | |
+| DRC | no class beyond a stock block's | 0 beyond stock, on 111 of 551 windows | same | same | same | |
+| LVS | clean | clean; metal and vias traced to the cells' pins, no deck in the kit | same | same | same | |
+| router violations | none | 0 | 0 | 0 | 0 | route check |
+| equivalence with the RTL | proved | proved; `rtl` 0 differences in 64 random runs | proved against the patched RTL | proved against the patched RTL | proved against the RTL with both patches | `make equiv`, `make eco1-equiv`, `make eco2-equiv`, `make eco3-equiv` |
+| scan chains | 16, shift through every chain | 16 of 16 | 16 of 16 | 16 of 16, chain 15 at 579 flops | 16 of 16, chain 15 at 579 flops | own checks |
+| outputs after reset from unknown state | none unknown | every output known | every output known | every output known | every output known | own checks |
 
 Power and IR drop are estimates, since the memories' power is the specified
 3.0 and 1.8 mW and their Liberty is typical only. The own clock measure and
 the SLVT share come from the flow's final reports (`final_clock.rpt`,
 `final_vt.rpt`) of each layout.
 
-### Release 1.1
+### Release 1.2
+
+- Commit built by the release run: `e53cc67` (S12, 2026-12-24). The commits
+  after it change documents only. The record rows of `sre_eco3` were written
+  before it by a whole run with `--record` of `9305994`, which gave SIGNOFF
+  PASS (`runs/signoff.rst`).
+- What changed from release 1.1: revision eco3, which contains eco2, stores
+  a pool size above 27 as 27, takes a window length above 256 as 256 and
+  gives one empty beat for a window length of 0 (`doc/interface.rst`,
+  Revisions). It is a stage in metal only on eco2's routed database
+  (`flow/eco3.tcl`): 17 spare gates of the register island, no cell added,
+  removed, moved or resized, fill and taps kept, and only the nets whose pins
+  change routed again. It needs the masks of M1 to M7 and V1 to V6; V7, M8,
+  V8 and M9 are unchanged (`runs/eco3.rst`). The spare gates left by island
+  are in `doc/plan.rst`.
+- GDS of the release: `build/sre/final.gds` and `build/sre_eco1/`,
+  `build/sre_eco2/` and `build/sre_eco3/final.gds`, as `make signoff` writes
+  them (not committed).
+- Run records: `runs/signoff.rst` (S8 to S12, the record rows),
+  `runs/eco3.rst`, `runs/ports.rst`, `runs/eco1.rst`, `runs/eco2.rst`,
+  `runs/views.rst`, `runs/paths.rst`, `runs/hold.rst`.
+- Views: `make views` and `make views-eco1`, `views-eco2`, `views-eco3`
+  write, into each layout's `views/` folder, `sre.gds`, `sre.lef`,
+  `sre_slow.lib` and `sre_fast.lib`, `sre.v`, `sre_slow.spef` and
+  `sre_fast.spef`, `sre_func.sdc` and `sre_shift.sdc`, and
+  `sre_resets_slow.sdc` and `sre_resets_fast.sdc`. None is committed.
+- Integration note: `doc/integration.rst`.
+
+### Release 1.1 (superseded)
+
+Release 1.1 reproduced. `make signoff` of `a4673cd` (the release commit
+`6325bc5` with documents after it) was run from a clean checkout with the
+lock beside it and an empty build folder, on another machine of 15 cores with
+nothing else running. It took 2 hours 4 minutes, and 25 steps passed, 0
+failed. Its three DEF files equal S10's byte for byte. `sre` gave SIGNOFF
+PASS with `--release`, 30 passed, in 2,080 s, `sre_eco1` SIGNOFF PASS, 31
+passed, in 2,128 s, and `sre_eco2` SIGNOFF PASS, 31 passed, in 2,051 s, each
+report with `release` true and no check left unrun. Its figures equal those
+below. The bench's 12 runs took 11.2, 8.3 and 8.6 s by sign-off's measure,
+and the slowest gate-level run 61.4, 59.3 and 48.6 s of wall time. Every own
+check passed, the views and their read-back (0 ports beyond 5 ps) among them.
+Release 1.2 supersedes it by adding revision eco3. Its record follows as it
+was.
 
 - Commit built by the release run: `6325bc5` (S10, 2026-12-24). The commits
   after it change documents only. The earlier runs S8 (`45a88bc`, which
@@ -157,7 +202,8 @@ superseded by release 1.1. Its record follows as it was.
 
 The netlist is frozen at commit `93de747`, and its routed database
 `build/sre/final.odb` (layout R5, rebuilt by `make final`) is the start of
-both functional changes. The freeze was first declared at commit `eac40bf`
+the functional changes eco1 and eco2. eco2's routed database is the next
+stepping, whose base layers are final, and the start of eco3. The freeze was first declared at commit `eac40bf`
 (layout R4). It moved to R5 because the read-back of R4's hand-off views
 failed (`runs/views.rst`): R4's port buffers lay where their loads pulled
 them, and 55 inputs carried more than 10 fF of wire that a timing model
@@ -188,20 +234,27 @@ utilization gives, die 282.096 x 187.92 um, core 277.776 x 183.60 um.
   chains along the clock tree, taps, supply grid, port buffers at their pins,
   placement with spare-gate islands, clock tree with the memories clocked
   ahead, routing, fill and GDS.
-- Hand-off views of all three revisions, with reset bounds at the model's
+- Hand-off views of all four revisions, with reset bounds at the model's
   pins for each corner, and their read-back, which passes at 5 ps in every
-  revision (`runs/views.rst`); the integration note (`doc/integration.rst`)
+  revision (S12, `runs/views.rst`); the integration note (`doc/integration.rst`)
   gives the largest input capacitance of each pin row for the top to drive.
-- Both functional changes: specified (`doc/interface.rst`, Revisions),
+- Revision eco3 in metal only on eco2: specified with its meeting points,
+  reviewed (faults M1 to M3), patched on eco2's sources (`eco/eco3`), tested
+  from the ports in the existing runs' case files (every pool size written
+  and read back, W of 257 to 511 against 256, W = 0), scripted
+  (`flow/eco3.tcl`, `make eco3`), proved equal to the RTL with both patches
+  (`make eco3-equiv`), and signed off with `signoff/sre_eco3.toml`, whose
+  frozen table keeps eco2's base layers and the layers V7 to M9.
+- Both functional changes eco1 and eco2: specified (`doc/interface.rst`, Revisions),
   reviewed (`doc/design_review.rst`), patched (`eco/`), tested (each
   revision's testbench passes its 12 runs on the patched RTL and fails on the
   base RTL), scripted on the frozen routed database (`flow/eco1.tcl`,
   `flow/eco2.tcl`, `make eco1`, `make eco2`) within 300 cells added or moved,
   and proved equal to the patched RTL (`make eco1-equiv`, `make eco2-equiv`).
-- `make signoff` builds all three layouts and signs off each with
+- `make signoff` builds all four layouts and signs off each with
   `--release`, followed by its own checks, the views and their read-back
-  included; `make check` also applies both changes, proves them and runs
-  `lock`, `design` and `bench` on both revisions' configurations.
+  included; `make check` also applies the three changes, proves them and
+  runs `lock`, `design` and `bench` on the revisions' configurations.
   `.ci/run` in a clean clone of commit `d8143e1` (the release commit's tree
   with documents after it) with an empty build folder and an empty home
   folder passed all 17 steps in 18 minutes.
@@ -214,6 +267,14 @@ utilization gives, die 282.096 x 187.92 um, core 277.776 x 183.60 um.
   R5, where the plan puts every memory ahead of it; the memories still meet
   their bounds, and the memory inputs take 900 more hold buffers than in R4
   (`runs/ports.rst`). The memory feed rule was left as it is.
+- After eco3 the register island `spare_regs` has 0 NAND2, 1 NOR2, 9 XNOR2,
+  1 AOI21 and 3 INV left (`doc/plan.rst`), so a further change in metal
+  near the registers has little to work with; the map islands are 60 um or
+  more from the registers.
+- The testbench's own copy of `CONFIG` stores the pool size as written,
+  without eco3's clamp. No run uses that copy after a write above 27, so no
+  result depends on it, but a later case that did would expect the wrong
+  pool.
 - The contended map banks hold one chosen arrangement of the measured
   workload's parameters to 3,072 cycles; with the contended records at the
   start of each lane's reads the base itself takes 3,083 cycles
@@ -223,17 +284,17 @@ utilization gives, die 282.096 x 187.92 um, core 277.776 x 183.60 um.
 
 | command | what it does |
 | --- | --- |
-| `make check` | the test command: model tests, function sign-off, flow to GDS, early sign-off, equivalence, floorplan and route checks, scan and reset simulations, and for both revisions the lock, design and bench checks, the change on the routed base and its equivalence |
+| `make check` | the test command: model tests, function sign-off, flow to GDS, early sign-off, equivalence, floorplan and route checks, scan and reset simulations, and for each revision the lock, design and bench checks, the change on its routed start and its equivalence |
 | `make place`, `make final` | the flow to placement, or to the routed GDS, under `build/sre/` |
 | `make function` | `signoff` checks lock, design, bench, coverage and mutants |
 | `make early` | `signoff run --early` on the placed design |
 | `make equiv` | equivalence of the synthesized netlist, or of `NETLIST=`, with the RTL |
-| `make signoff` | the three layouts to GDS, the whole sign-off run of `sre`, `sre_eco1` and `sre_eco2` with `--release` one after another, and the own checks on each, its views and their read-back included (outside CI; two to four hours; run it alone). `SIGNOFF_NAMES`, `SIGNOFF_FLAGS` and `SIGNOFF_OWN_ONLY=1` narrow it |
+| `make signoff` | the four layouts to GDS, the whole sign-off run of `sre`, `sre_eco1`, `sre_eco2` and `sre_eco3` with `--release` one after another, and the own checks on each, its views and their read-back included (outside CI; two to four hours; run it alone). `SIGNOFF_NAMES`, `SIGNOFF_FLAGS` and `SIGNOFF_OWN_ONLY=1` narrow it |
 | `make scan-sim`, `make reset-sim` | gate-level scan shift and four-state reset simulations of the final netlist |
-| `make views`, `make views-check` | hand-off views under `build/sre/views/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode) and their read-back; `views-eco1`, `views-eco2`, `views-check-eco1` and `views-check-eco2` for the revisions |
-| `make eco1`, `make eco2` | a functional change on the frozen base's routed database, into `build/sre_eco1/` or `build/sre_eco2/` |
-| `make eco1-bench`, `make eco2-bench` | a revision's lock, design and testbench checks in sign-off, on the patched copy of the design |
-| `make eco1-equiv`, `make eco2-equiv` | a revision's final netlist proved equal to its patched RTL |
+| `make views`, `make views-check` | hand-off views under `build/sre/views/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode) and their read-back; `views-eco1`, `views-eco2`, `views-eco3` and `views-check-eco1` to `views-check-eco3` for the revisions |
+| `make eco1`, `make eco2`, `make eco3` | a functional change on its routed start (the frozen base, or eco2's layout for eco3 in metal only), into `build/sre_eco1/` to `build/sre_eco3/` |
+| `make eco1-bench` to `make eco3-bench` | a revision's lock, design and testbench checks in sign-off, on the patched copy of the design |
+| `make eco1-equiv` to `make eco3-equiv` | a revision's final netlist proved equal to its patched RTL |
 | `make bench-sim` | the testbench runs of the sign-off configuration in the simulator |
 | `make cases` | writes `tests/cases/*.hex` again from the model |
 
@@ -264,4 +325,4 @@ runs `make check`.
 | `scripts/` | test command and own checks |
 | `runs/` | table of runs and their records |
 | `doc/` | plan, interface, units, design review, integration note |
-| `eco/` | patches of the two functional changes and their make targets |
+| `eco/` | patches of the three functional changes and their make targets |
