@@ -255,9 +255,9 @@ utilization gives, die 282.096 x 187.92 um, core 277.776 x 183.60 um.
   `--release`, followed by its own checks, the views and their read-back
   included; `make check` also applies the three changes, proves them and
   runs `lock`, `design` and `bench` on the revisions' configurations.
-  `.ci/run` in a clean clone of commit `d8143e1` (the release commit's tree
-  with documents after it) with an empty build folder and an empty home
-  folder passed all 17 steps in 18 minutes.
+  `.ci/run` in a clean clone of commit `e53cc67` (the release commit) with
+  an empty build folder and an empty home folder passed all 20 steps in 25
+  minutes, eco3's stage, bench and equivalence among them.
 
 ### Open
 
