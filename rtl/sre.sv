@@ -603,6 +603,7 @@ module sre #(
   sre_regs u_regs (
     .clk            (clk_fabric),
     .rst_n          (fabric_rst_n),
+    .bus_rst_n      (rst_fabric_n),
     .scan_en        (test_enable),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr[11:2]),

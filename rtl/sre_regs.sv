@@ -1,6 +1,7 @@
 module sre_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         bus_rst_n,
   input  logic         scan_en,
 
   input  logic         ahb_hsel,
@@ -82,13 +83,19 @@ module sre_regs (
   );
 
   // address phase
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // The valid flag is cleared by the reset pin itself, not by the synchronized
+  // reset, so that a transfer sampled in the two cycles after the release is
+  // kept and its data phase waits until the logic is out of reset.
+  always_ff @(posedge clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
       dp_valid <= 1'b0;
-      dp_write <= 1'b0;
-      dp_addr <= '0;
     end else if (ahb_hready) begin
       dp_valid <= ahb_hsel && (ahb_htrans == HTRANS_NONSEQ || ahb_htrans == HTRANS_SEQ);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ahb_hready) begin
       dp_write <= ahb_hwrite;
       dp_addr <= ahb_haddr;
     end
@@ -100,7 +107,7 @@ module sre_regs (
   assign write_wait = dp_valid && dp_write && dp_copy_target && pending;
   assign write_done = dp_valid && dp_write && !write_wait;
 
-  assign ahb_hreadyout = !(rst_n && write_wait);
+  assign ahb_hreadyout = !(dp_valid && (!rst_n || write_wait));
   assign ahb_hresp = 1'b0;
 
   always_comb begin
