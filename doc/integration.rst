@@ -416,19 +416,22 @@ longer reset changes nothing.
        * the margin map and the reservation table, in a 256-cycle sweep
          after the release
        * the history's written flags
+       * the RSRP snapshot
        * the core's configuration copy, which it then asks the fabric side
          for again
-     - ``dmd_ctrl_ready``, ``mac_req_ready`` and ``mac_res_valid`` are low
-       from the assertion until the sweep and the new copy are done.
+     - From the assertion ``dmd_ctrl_ready`` is low until the sweep is done,
+       and ``mac_req_ready`` and ``mac_res_valid`` until the sweep and the new
+       copy are done.
        Estimates are discarded until the first slot strobe after the sweep.
    * - ``rst_fabric_n``
      - 8 cycles of ``clk_fabric`` (32 ns)
      - every register to its reset value, and ``irq`` low
      - ``ahb_hreadyout`` is high and transfers are ignored.
 
-A core reset alone leaves the registers as they are and reports no pass. A
-fabric reset alone leaves the core running with the configuration it last
-copied, and a pass that ends meanwhile reports its summary after the release.
+A core reset alone leaves the registers as they are, and a fabric reset alone
+leaves the core running with the configuration it last copied. The summaries
+that passes ending around either reset report are given under Resets in
+``interface.rst``.
 
 No order is required between the two resets, since each one alone is
 defined above. At power-up, both asserted together with both clocks running

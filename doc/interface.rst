@@ -237,10 +237,11 @@ saturating at 2^32 - 1) and the number of beats (8 bits, saturating at 255).
 A beat in the same cycle as a slot strobe belongs to the new slot.
 
 A slot strobe finishes the slot in progress and opens slot ``dmd_slot_num``.
-The finished slot has the number f that opened it. Its RSRP sums and counts
-become the RSRP snapshot that control records use until the next strobe. Its
-RSSI averages (one dB code for each of the 32 subchannels) enter the RSSI
-history at address f mod 512, provided that
+After a core reset no slot is in progress until the first strobe, which
+finishes none. The finished slot has the number f that opened it. Its RSRP
+sums and counts become the RSRP snapshot that control records use until the
+next strobe. Its RSSI averages (one dB code for each of the 32 subchannels)
+enter the RSSI history at address f mod 512, provided that
 
 * the slot was received from its start, that is, opened by a strobe after the
   last core reset and its memory sweep, and
@@ -255,10 +256,11 @@ Slot strobes must be at least 64 clk_core cycles apart. A slot of the modem
 lasts 1,228,800 cycles.
 
 The history holds, for each of the last 512 finished slots, a written flag and
-32 RSSI codes. Writes into the history never take effect during a selection
-pass: a slot finished during a pass waits in a holding register and is written
-when the pass's evaluation phase ends. When more than one slot finishes during
-one pass, the history is cleared when the pass ends. A pass therefore sees the
+32 RSSI codes. Writes into the history never take effect between the
+acceptance of a request and the end of its evaluation phase. A slot finished
+in that time waits in a holding register and is written when the evaluation
+phase ends. When more than one slot finishes in that time, the history is
+cleared when the evaluation phase ends. A pass therefore sees the
 history as it stood when its request was accepted. ``mac_req_ready`` stays low
 while a finished slot is being converted or waits to be written, so a request
 is never accepted between a strobe and the history write that it causes.
@@ -276,7 +278,7 @@ Control records
    * - 20:16
      - first subchannel
    * - 25:21
-     - number of subchannels, 1 to 27 (0: the record is taken and discarded)
+     - number of subchannels, 1 to 27 (0: the record is taken and discarded, and is not counted in n)
    * - 35:26
      - reservation period P in slots, 0 for a transmission without reservation
    * - 38:36
@@ -374,8 +376,8 @@ Registers
 ---------
 
 The registers are 32-bit words on the fabric clock. Only word transfers are
-supported; other sizes behave as word transfers. Addresses not listed read as
-zero and ignore writes. There are no error responses.
+supported, and other sizes behave as word transfers to the word that holds the
+address. There are no error responses.
 
 .. list-table::
    :header-rows: 1
@@ -396,11 +398,11 @@ zero and ignore writes. There are no error responses.
    * - 0x008
      - ``STATUS``
      - RO
-     - [4:0] k of the last pass; [8] last pass short; [16] configuration copy pending; [24] core configuration valid
+     - [4:0] k of the last pass, reset 0; [8] last pass short, reset 0; [16] configuration copy pending; [24] core configuration valid
    * - 0x00C
      - ``COUNTS``
      - RO
-     - [13:0] candidates C of the last pass; [29:16] candidates at level k or below
+     - [13:0] candidates C of the last pass, reset 0; [29:16] candidates at level k or below, reset 0
    * - 0x010
      - ``IRQ_STATUS``
      - RW1C
@@ -414,6 +416,8 @@ zero and ignore writes. There are no error responses.
      - RW
      - threshold dB codes, reset 0x50 (80 dB); ``THR[p][q]`` is byte q mod 4 of the word at 0x040 + 8p + 4(q div 4)
 
+Addresses and bits that a table does not list read as zero and ignore writes.
+
 ``CONFIG`` stores and reads back any value of N that is written. A pool size
 above 27 is outside the interface, and the result of a pass on it is not
 specified.
@@ -425,13 +429,16 @@ sent, and ``IRQ_STATUS[0]`` is set at the same time. A write of 1 to a bit of
 set.
 
 Configuration copy. ``CONFIG`` and ``THR`` are copied to the core between
-passes. A write to either starts a copy. While a copy is pending, a further
-write to ``CONFIG`` or ``THR`` is held in wait states (``ahb_hreadyout`` low)
-until the copy has been taken, which can last up to one pass (about 625 fabric
-cycles). Reads are never held. After a core reset the core asks for a copy, and
-no request is accepted until it has one. A fabric reset alone leaves the core
-with the configuration that it last copied; the next write after it starts a
-new copy.
+passes. A write to either starts a copy. A request accepted less than 46 ns
+after the data phase of a ``CONFIG`` or ``THR`` write may still run on the
+configuration before that write. While a copy is pending, a further write to
+``CONFIG`` or ``THR`` is held in wait states (``ahb_hreadyout`` low) until the
+copy has been taken at the end of the pass in progress. The wait lasts up to
+about 625 fabric cycles when the MAC takes every beat at once, and longer while
+it holds ``mac_res_ready`` low. Reads are never held. After a core reset the
+core asks for a copy, and no request is accepted until it has one. A fabric
+reset alone leaves the core with the configuration that it last copied; the
+next write after it starts a new copy.
 
 Meeting points
 --------------
@@ -466,8 +473,8 @@ Meeting points
      - starts a copy that is taken when the pass ends; the pass keeps its configuration
    * - AHB write while a copy is pending
      - held in wait states until the copy is taken
-   * - slot strobe during a pass
-     - the pass keeps its history; the slot is written when the evaluation ends
+   * - slot strobe between the acceptance of a request and the end of its evaluation phase
+     - the pass keeps its history; the slot is written when the evaluation phase ends
    * - slot strobe in the cycle a request is accepted
      - the request is taken first: "now" is the slot that the strobe finishes
    * - control record in the cycle a request is accepted
@@ -481,18 +488,23 @@ their own domain. Their minimum length is 8 cycles of their own clock, with
 both clocks running. A longer reset changes nothing.
 
 A core reset ends any pass without a result beat, clears the margin map and the
-reservation table (a 256-cycle sweep after release), marks the whole history
-unwritten, clears the core configuration copy and asks the fabric side for a
-new one. ``dmd_ctrl_ready``, ``mac_req_ready`` and ``mac_res_valid`` are low
-from the assertion until the sweep and the new copy are done, and estimates are
+reservation table (a 256-cycle sweep after release), clears the RSRP
+snapshot, marks the whole history unwritten, clears the core configuration
+copy and asks the fabric side for a new one. From the assertion
+``dmd_ctrl_ready`` is low until the sweep is done, and ``mac_req_ready`` and
+``mac_res_valid`` until the sweep and the new copy are done. Estimates are
 discarded until the first slot strobe after the sweep. The fabric registers
-keep their values and no pass-done event is reported.
+keep their values and no pass-done event is reported. A core reset asserted
+less than 8 core cycles after the last beat of a pass is taken may lose that
+pass's summary.
 
 A fabric reset sets every register to its reset value and lowers ``irq``.
 ``ahb_hreadyout`` is high and transfers are ignored while it lasts. The core
 keeps running with its configuration. A pass that ends during the fabric reset
 or in its synchronizer delay reports its summary when the fabric side comes out
 of reset, or not at all when its report was already taken; no event is made up.
+When more than one pass ends during one fabric reset, the first and the last
+report their summaries after it, in that order, and the others report nothing.
 
 Revisions
 ---------
@@ -574,7 +586,7 @@ base revision.
      - RW
      - [0] pass done enable; [1] short pass enable
 
-Both registers reset to 0. Their bits 31:2 read as zero and ignore writes.
+Both registers reset to 0.
 
 ``IRQ_STATUS[1]`` is set when the status registers take the summary of a short
 pass. It changes at the same rising edge of ``clk_fabric`` as ``STATUS``,
@@ -597,7 +609,7 @@ A fabric reset clears both bits and both enables. A core reset alone neither
 sets nor clears a bit. A pass that a core reset ends reports nothing, so it
 sets neither bit. A short pass that ends during a fabric reset or in its
 synchronizer delay sets both bits when its summary is reported after the reset,
-or neither bit when its report was already taken.
+or neither bit when it reports nothing or its report was already taken.
 
 .. list-table:: Meeting points of revision eco2
    :header-rows: 1
