@@ -13,7 +13,8 @@ STAGE_ENV = FLOW_HOME=$(FLOW_HOME) \
   SDC_FILE=$(SDC_FILE) \
   RESULTS_DIR=$(BUILD_DIR) \
   REPORTS_DIR=$(BUILD_DIR)/reports \
-  VIEW_TIMING_SETTINGS=$(CURDIR)/tools/views_timing.tcl
+  VIEW_TIMING_SETTINGS=$(CURDIR)/tools/views_timing.tcl \
+  WIRING_CHECK=$(CURDIR)/tools/wiring.tcl
 
 SYNTH_ENV = $(STAGE_ENV) \
   SYNTH_DIR=$(BUILD_DIR) \
