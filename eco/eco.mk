@@ -44,7 +44,7 @@ $(addsuffix -equiv,$(ECO_REVISIONS)): %-equiv: %-synth
 ifdef ECO_NAME
 ECO_DIR = build/sre_$(ECO_NAME)
 ECO_BASE_DIR = $(call ECO_START,$(ECO_NAME))
-ECO_INPUTS = $(SDC_FILE) flow/load_corners.tcl flow/rc.tcl flow/reports.tcl flow/ports.tcl flow/eco.tcl flow/$(ECO_NAME).tcl \
+ECO_INPUTS = $(SDC_FILE) flow/load_corners.tcl flow/rc.tcl flow/reports.tcl flow/ports.tcl flow/eco.tcl flow/$(ECO_NAME).tcl tools/wiring.tcl \
   $(ECO_BASE_DIR)/final.def $(if $(filter $(ECO_NAME),$(ECO_METAL_ONLY)),scripts/eco_layers.py)
 
 .PHONY: eco-stage

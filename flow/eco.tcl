@@ -173,7 +173,7 @@ proc eco_close {rerouted} {
   set violations [regexp -all -line {^violation type:} [read $markers]]
   close $markers
   puts "router violations: $violations"
-  puts "wiring faults: [check_wiring]"
+  report_wiring final $reports/final_wiring.rpt
 
   # the change's size
   set added 0

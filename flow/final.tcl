@@ -17,7 +17,7 @@ set markers [open $reports/final_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $markers]]
 close $markers
 puts "router violations: $violations"
-puts "wiring faults: [check_wiring]"
+report_wiring final $reports/final_wiring.rpt
 check_antennas -report_file $reports/final_antenna.rpt
 
 # scan chains traced from each scan input through buffers and inverters to its scan output

@@ -85,7 +85,7 @@ set markers [open $reports/route_drc_check.rpt]
 set violations [regexp -all -line {^violation type:} [read $markers]]
 close $markers
 puts "router violations: $violations"
-puts "wiring faults: [check_wiring]"
+report_wiring route $reports/route_wiring.rpt
 
 foreach blockage $pin_blockages {
   odb::dbObstruction_destroy $blockage

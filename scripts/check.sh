@@ -35,10 +35,11 @@ step scan make scan-sim
 step reset make reset-sim
 step equiv-final make equiv NETLIST=build/sre/final.v
 # the functional changes on the routed layouts they start from: each revision's sign-off configuration with its bench, the
-# scripted stage to GDS, and the changed netlist proved equal to the patched RTL
+# scripted stage to GDS, the route check on its reports, and the changed netlist proved equal to the patched RTL
 for eco in eco1 eco2 eco3; do
   step "$eco-bench" make "$eco-bench"
   step "$eco" make "$eco"
+  step "$eco-route-check" python3 scripts/check_route.py "build/sre_$eco/reports"
   step "$eco-equiv" make "$eco-equiv"
 done
 

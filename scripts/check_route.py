@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the final layout's reports to the router, slack, clock, scan, threshold-mix and port targets."""
+"""Hold the final layout's reports to the router, wiring, slack, clock, scan, threshold-mix and port targets."""
 
 import argparse
 import os
@@ -40,6 +40,23 @@ def check_drc(report):
         report.check("drc", count == 0, f"{count} router violations")
 
 
+def check_wiring(report):
+    lines = report.lines("wiring", "final_wiring.rpt")
+    if lines is None:
+        return
+    counts = {}
+    for line in lines:
+        for name in ("unrouted nets", "wiring faults"):
+            if line.startswith(name + ":"):
+                words = line.split(":", 1)[1].split()
+                counts[name] = int(words[0]) if len(words) == 1 and words[0].isdigit() else None
+    for name, label in (("unrouted nets", "unrouted"), ("wiring faults", "faults")):
+        if counts.get(name) is None:
+            report.check(f"wiring/{label}", False, f"no count of {name}")
+        else:
+            report.check(f"wiring/{label}", counts[name] == 0, f"{counts[name]} {name}")
+
+
 def check_slack(report):
     lines = report.lines("slack", "final_slack.rpt")
     if lines is None:
@@ -55,40 +72,35 @@ def check_slack(report):
         report.check(f"slack/{corner}/{check}", worst >= 0.0 and total >= 0.0, f"WNS {worst} ps, TNS {total} ps")
 
 
-# insertion delay and skew of clk_core over the registers at each corner, and the memory clock pins, which lie
-# ahead of the registers on purpose: no later than the latest register, at most the skew limit before the earliest
+# insertion delay and skew of clk_core over every sink at each corner, with all 24 memory clock pins among them
 def check_clock(report):
     lines = report.lines("clock", "final_clock.rpt")
     if lines is None:
         return
-    header = [index for index, line in enumerate(lines) if line.startswith("memory clock pins")]
+    header = [index for index, line in enumerate(lines) if line.startswith("registers and memories on their own")]
     if len(header) != 1:
-        report.check("clock", False, "no memory clock section")
+        report.check("clock", False, "no section of registers and memories")
         return
-    registers = [line.split() for line in lines[:header[0]] if line.startswith("clk_core ")]
-    memories = [line.split() for line in lines[header[0]:] if line.startswith("clk_core ")]
-    if len(registers) != 2 or len(memories) != 2:
-        report.check("clock", False, f"{len(registers)} register and {len(memories)} memory rows of clk_core, 2 each expected")
+    every = [line.split() for line in lines[:header[0]] if line.startswith("clk_core ")]
+    memories = [line.split() for line in lines[header[0]:] if line.startswith("memory clk_core ")]
+    if len(every) != 2 or len(memories) != 2:
+        report.check("clock", False, f"{len(every)} rows over every sink and {len(memories)} memory rows of clk_core, "
+                     "2 each expected")
         return
-    bounds = {}
-    for words in registers:
+    for words in every:
         if len(words) != 8:
             report.check("clock", False, f"unread line: {' '.join(words)}")
             continue
         corner, sinks, earliest, latest, skew = words[1], int(words[2]), float(words[3]), float(words[4]), float(words[6])
-        bounds[corner] = (earliest, latest)
-        report.check(f"clock/{corner}", sinks > 0 and latest <= INSERTION_LIMIT and skew <= SKEW_LIMIT,
-                     f"{sinks} registers, insertion {latest} ps (at most {INSERTION_LIMIT:.0f}), "
+        report.check(f"clock/{corner}", sinks > MEMORIES and latest <= INSERTION_LIMIT and skew <= SKEW_LIMIT,
+                     f"{sinks} sinks, {earliest} to {latest} ps, insertion {latest} ps (at most {INSERTION_LIMIT:.0f}), "
                      f"skew {skew} ps (at most {SKEW_LIMIT:.0f})")
     for words in memories:
-        if len(words) != 8 or words[1] not in bounds:
+        if len(words) != 8:
             report.check("clock", False, f"unread line: {' '.join(words)}")
             continue
-        corner, sinks, earliest, latest = words[1], int(words[2]), float(words[3]), float(words[4])
-        first, last = bounds[corner]
-        report.check(f"clock/{corner}/memories", sinks == MEMORIES and latest <= last and earliest >= first - SKEW_LIMIT,
-                     f"{sinks} memory clock pins of {MEMORIES} at {earliest} to {latest} ps, "
-                     f"registers at {first} to {last} ps")
+        corner, sinks = words[2], int(words[3])
+        report.check(f"clock/{corner}/memories", sinks == MEMORIES, f"{sinks} memory clock pins of {MEMORIES} measured")
 
 
 # chain count, clock of each chain and lengths, from the stitch report and the trace of the final netlist
@@ -182,6 +194,7 @@ def main():
     arguments = parser.parse_args()
     report = Report(arguments.reports)
     check_drc(report)
+    check_wiring(report)
     check_slack(report)
     check_clock(report)
     check_scan(report)
