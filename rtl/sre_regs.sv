@@ -83,19 +83,12 @@ module sre_regs (
   );
 
   // address phase
-  // The valid flag is cleared by the reset pin itself, not by the synchronized
-  // reset, so that a transfer sampled in the two cycles after the release is
-  // kept and its data phase waits until the logic is out of reset.
-  always_ff @(posedge clk or negedge bus_rst_n) begin
-    if (!bus_rst_n) begin
-      dp_valid <= 1'b0;
-    end else if (ahb_hready) begin
-      dp_valid <= ahb_hsel && (ahb_htrans == HTRANS_NONSEQ || ahb_htrans == HTRANS_SEQ);
-    end
-  end
-
+  // No reset here: a transfer sampled in the two cycles after the release,
+  // while the logic is still in reset, must be kept. Masters drive IDLE during
+  // the reset, and a transfer sampled then finishes at once (see below).
   always_ff @(posedge clk) begin
     if (ahb_hready) begin
+      dp_valid <= ahb_hsel && (ahb_htrans == HTRANS_NONSEQ || ahb_htrans == HTRANS_SEQ);
       dp_write <= ahb_hwrite;
       dp_addr <= ahb_haddr;
     end
@@ -107,7 +100,9 @@ module sre_regs (
   assign write_wait = dp_valid && dp_write && dp_copy_target && pending;
   assign write_done = dp_valid && dp_write && !write_wait;
 
-  assign ahb_hreadyout = !(dp_valid && (!rst_n || write_wait));
+  // a data phase waits until the logic is out of reset, but never while the
+  // reset pin itself is low
+  assign ahb_hreadyout = !(bus_rst_n && dp_valid && (!rst_n || write_wait));
   assign ahb_hresp = 1'b0;
 
   always_comb begin
