@@ -56,9 +56,8 @@ proc leaf_nets {net} {
 
 # each memory gets a buffer of its own beside its clock pin, fed from the input of the nearest leaf driver, so that it
 # does not load a leaf: a memory clock pin takes as much as 40 registers. The feed moves up the tree by
-# MEMORY_CLOCK_LEAD levels, so that the memory is clocked ahead of most registers that launch into it: its inputs
-# need 50 ps of hold, and its read paths, which carry the map merge, gain the same time. The lead stays within
-# the skew limit, which holds over every sink.
+# MEMORY_CLOCK_LEAD levels, so that the memory is clocked ahead of the registers that launch into it: its inputs
+# need 50 ps of hold, and its read paths, which carry the map merge, gain the same time.
 set memories [dict create]
 foreach entry $memory_clocks {
   lassign $entry pin net

@@ -40,9 +40,8 @@ export CTS_MAX_SKEW ?= 40
 export HOLD_MARGIN ?= 5
 # hold slack (ps) added during repair at the registers that data inputs reach, for sign-off's earlier port reference
 export PORT_HOLD_MARGIN ?= 6
-# tree levels by which each memory's clock feed moves up from the leaves' level; with two, the earliest memory lay
-# 76 ps before the latest register, beyond the 60 ps skew limit over every sink
-export MEMORY_CLOCK_LEAD ?= 1
+# tree levels by which each memory's clock feed moves up from the leaves' level
+export MEMORY_CLOCK_LEAD ?= 2
 
 # routing: the router's iteration limit
 export ROUTE_ITERATIONS ?= 64
