@@ -426,7 +426,9 @@ longer reset changes nothing.
    * - ``rst_fabric_n``
      - 8 cycles of ``clk_fabric`` (32 ns)
      - every register to its reset value, and ``irq`` low
-     - ``ahb_hreadyout`` is high and transfers are ignored.
+     - ``ahb_hreadyout`` is high and transfers are ignored while the pin is
+       low. A transfer in the first two cycles after the release waits until
+       the register logic is out of reset.
 
 A core reset alone leaves the registers as they are, and a fabric reset alone
 leaves the core running with the configuration it last copied. The summaries

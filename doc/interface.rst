@@ -435,7 +435,7 @@ configuration before that write. While a copy is pending, a further write to
 ``CONFIG`` or ``THR`` is held in wait states (``ahb_hreadyout`` low) until the
 copy has been taken at the end of the pass in progress. The wait lasts up to
 about 625 fabric cycles when the MAC takes every beat at once, and longer while
-it holds ``mac_res_ready`` low. Reads are never held. After a core reset the
+it holds ``mac_res_ready`` low. Reads are held only after a fabric reset (Resets). After a core reset the
 core asks for a copy, and no request is accepted until it has one. A fabric
 reset alone leaves the core with the configuration that it last copied; the
 next write after it starts a new copy.
@@ -499,7 +499,12 @@ less than 8 core cycles after the last beat of a pass is taken may lose that
 pass's summary.
 
 A fabric reset sets every register to its reset value and lowers ``irq``.
-``ahb_hreadyout`` is high and transfers are ignored while it lasts. The core
+While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is high and transfers end
+without effect. The register logic stays in reset until the second
+``clk_fabric`` edge after the release. A transfer whose address phase is
+sampled at the first or second edge after the release, or whose data phase
+is in progress when ``rst_fabric_n`` rises, is held in wait states until then
+and completes with its effect. The core
 keeps running with its configuration. A pass that ends during the fabric reset
 or in its synchronizer delay reports its summary when the fabric side comes out
 of reset, or not at all when its report was already taken; no event is made up.

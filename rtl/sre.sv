@@ -66,11 +66,13 @@ module sre #(
   // resets
   logic core_rst_n;
   logic fabric_rst_n;
+  logic fabric_early_n;
 
   sre_reset_sync u_core_reset (
-    .clk      (clk_core),
-    .rst_in_n (rst_core_n),
-    .rst_n    (core_rst_n)
+    .clk         (clk_core),
+    .rst_in_n    (rst_core_n),
+    .rst_n       (core_rst_n),
+    .rst_early_n ()
   );
 
   // The port handshakes drop at once on a core reset. A copy of the core
@@ -79,15 +81,17 @@ module sre #(
   logic port_rst_n;
 
   sre_reset_sync u_port_reset (
-    .clk      (clk_core),
-    .rst_in_n (rst_core_n),
-    .rst_n    (port_rst_n)
+    .clk         (clk_core),
+    .rst_in_n    (rst_core_n),
+    .rst_n       (port_rst_n),
+    .rst_early_n ()
   );
 
   sre_reset_sync u_fabric_reset (
-    .clk      (clk_fabric),
-    .rst_in_n (rst_fabric_n),
-    .rst_n    (fabric_rst_n)
+    .clk         (clk_fabric),
+    .rst_in_n    (rst_fabric_n),
+    .rst_n       (fabric_rst_n),
+    .rst_early_n (fabric_early_n)
   );
 
   // test controls
@@ -603,7 +607,7 @@ module sre #(
   sre_regs u_regs (
     .clk            (clk_fabric),
     .rst_n          (fabric_rst_n),
-    .bus_rst_n      (rst_fabric_n),
+    .rst_early_n    (fabric_early_n),
     .scan_en        (test_enable),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr[11:2]),

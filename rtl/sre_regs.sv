@@ -1,7 +1,7 @@
 module sre_regs (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         bus_rst_n,
+  input  logic         rst_early_n,
   input  logic         scan_en,
 
   input  logic         ahb_hsel,
@@ -84,8 +84,7 @@ module sre_regs (
 
   // address phase
   // No reset here: a transfer sampled in the two cycles after the release,
-  // while the logic is still in reset, must be kept. Masters drive IDLE during
-  // the reset, and a transfer sampled then finishes at once (see below).
+  // while the logic is still in reset, must be kept.
   always_ff @(posedge clk) begin
     if (ahb_hready) begin
       dp_valid <= ahb_hsel && (ahb_htrans == HTRANS_NONSEQ || ahb_htrans == HTRANS_SEQ);
@@ -100,9 +99,10 @@ module sre_regs (
   assign write_wait = dp_valid && dp_write && dp_copy_target && pending;
   assign write_done = dp_valid && dp_write && !write_wait;
 
-  // a data phase waits until the logic is out of reset, but never while the
-  // reset pin itself is low
-  assign ahb_hreadyout = !(bus_rst_n && dp_valid && (!rst_n || write_wait));
+  // A data phase that starts in the two cycles after the release waits until
+  // the logic is out of reset. Both resets are low at once when the pin falls,
+  // so the slave is ready throughout the reset itself.
+  assign ahb_hreadyout = !(dp_valid && (rst_n ? write_wait : rst_early_n));
   assign ahb_hresp = 1'b0;
 
   always_comb begin

@@ -1,7 +1,8 @@
 module sre_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  output logic rst_n
+  output logic rst_n,
+  output logic rst_early_n
 );
 
   logic stage;
@@ -15,5 +16,8 @@ module sre_reset_sync (
       rst_n <= stage;
     end
   end
+
+  // released one edge ahead of rst_n, for a port that must hold off while rst_n is still low
+  assign rst_early_n = stage;
 
 endmodule
