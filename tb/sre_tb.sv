@@ -17,6 +17,8 @@ module sre_tb;
   localparam int RECOVERY_CYCLES = 300;
   localparam int AHB_HOLD_LIMIT = 6000;
   localparam int POLL_LIMIT = 8000;
+  localparam int BURST_LIMIT = 8;
+  localparam int RELEASE_PHASES = 7;
   localparam real IRQ_MARGIN_PS = 48000.0;
   localparam real PRESAMPLE_PS = 20.0;
   localparam real DRIVE_PS = 30.0;
@@ -276,6 +278,16 @@ module sre_tb;
   // reset offsets of the sweep
   int sweep_offsets [$];
   bit sweep_in_every_run [$];
+
+  // pipelined transfers
+  int burst_count;
+  bit burst_write [BURST_LIMIT];
+  logic [11:0] burst_address [BURST_LIMIT];
+  logic [31:0] burst_wdata [BURST_LIMIT];
+  logic [31:0] burst_rdata [BURST_LIMIT];
+  int burst_waits [BURST_LIMIT];
+  int release_iterations;
+  int release_waits;
 
   // early request presented at a core release
   int iterations;
@@ -795,6 +807,74 @@ module sre_tb;
       if (fabric_cycle - begin_cycle > POLL_LIMIT)
         fail($sformatf("STATUS still %h after %0d fabric cycles of polling", status, POLL_LIMIT));
     end
+  endtask
+
+  task automatic burst_add(input bit write, input logic [11:0] address, input logic [31:0] wdata);
+    if (burst_count >= BURST_LIMIT)
+      fail("too many pipelined transfers");
+    burst_write[burst_count] = write;
+    burst_address[burst_count] = address;
+    burst_wdata[burst_count] = wdata;
+    burst_rdata[burst_count] = 32'b0;
+    burst_waits[burst_count] = 0;
+    burst_count++;
+  endtask
+
+  // The transfers of burst_add run back to back, each address phase in the data phase of the one before. The
+  // first address phase is driven at once, so it is sampled at the next fabric edge, and must be taken there.
+  task automatic ahb_burst(input string label);
+    int epoch;
+    int address_index;
+    int data_index;
+    if (ahb_busy)
+      fail({label, ": bus busy at the start of pipelined transfers"});
+    if (burst_count == 0)
+      return;
+    ahb_busy = 1'b1;
+    epoch = fabric_epoch;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = burst_address[0];
+    ahb_hwrite = burst_write[0];
+    ahb_hsize = 3'b010;
+    address_index = 0;
+    data_index = -1;
+    forever begin
+      @(fabric_drive);
+      if (sample_hreadyout !== 1'b1) begin
+        if (data_index < 0)
+          fail($sformatf("%s: address phase of %h not taken at the first edge", label, burst_address[0]));
+        burst_waits[data_index]++;
+        if (burst_waits[data_index] > AHB_HOLD_LIMIT)
+          fail($sformatf("%s: AHB %s of %h held in wait states for %0d fabric cycles", label,
+                         burst_write[data_index] ? "write" : "read ", burst_address[data_index], AHB_HOLD_LIMIT));
+        continue;
+      end
+
+      // the data phase ends and the next address phase is taken
+      if (data_index >= 0) begin
+        burst_rdata[data_index] = sample_hrdata;
+        if (burst_write[data_index])
+          note_write(burst_address[data_index], burst_wdata[data_index], epoch == fabric_epoch);
+      end
+      data_index = address_index < burst_count ? address_index : -1;
+      address_index++;
+      if (data_index < 0)
+        break;
+      if (burst_write[data_index])
+        ahb_hwdata <= burst_wdata[data_index];
+      else if (random_timing)
+        ahb_hwdata <= $urandom;
+      if (address_index < burst_count) begin
+        ahb_haddr <= burst_address[address_index];
+        ahb_hwrite <= burst_write[address_index];
+      end else begin
+        ahb_htrans <= 2'b00;
+        ahb_hsel <= 1'b0;
+      end
+    end
+    ahb_busy = 1'b0;
+    burst_count = 0;
   endtask
 
   task automatic random_gap(input int chance);
@@ -1548,6 +1628,87 @@ module sre_tb;
     end
   endtask
 
+  // A fabric reset of 8 cycles, released phase_ps after a fabric edge, with a write to a THR word at the first
+  // edge after the release and a write to CONFIG or IRQ_ENABLE at the second. Both data phases may wait for the
+  // register logic to leave its reset, and the CONFIG write also for the copy that the THR write starts.
+  task automatic rt_release_transfers(input int phase_ps, input bit config_second);
+    string label;
+    string second_name;
+    logic [11:0] thr_address;
+    logic [31:0] thr_value;
+    logic [11:0] second_address;
+    logic [31:0] second_value;
+    logic [31:0] value;
+    real phase;
+
+    thr_address = 12'h040 + 12'(4 * random_range(0, 15));
+    thr_value = {8'(random_range(0, 90)), 8'(random_range(0, 90)), 8'(random_range(0, 90)), 8'(random_range(0, 90))};
+    if (config_second) begin
+      second_name = "CONFIG";
+      second_address = ADDR_CONFIG;
+      second_value = {19'b0, 5'(random_range(4, 27)), 3'b0, ($urandom % 2 == 0) ? 5'd31 : 5'(random_range(0, 30))};
+    end else begin
+      second_name = "IRQ_ENABLE";
+      second_address = ADDR_IRQ_ENABLE;
+      second_value = 32'h1;
+    end
+
+    // reset
+    @(fabric_drive);
+    safe_delay(real'(phase_ps) - DRIVE_PS);
+    phase = now_ps() - (fabric_rise_ps - fabric_period_ps);
+    assert_fabric_reset();
+    settle_reset();
+    while (fabric_cycle < fabric_assert_cycle + 8) begin
+      @(fabric_drive);
+      if (ahb_hreadyout !== 1'b1)
+        fail($sformatf("ahb_hreadyout low %0d fabric cycles into the fabric reset",
+                       fabric_cycle - fabric_assert_cycle));
+    end
+    safe_delay(phase - DRIVE_PS);
+    if (ahb_hreadyout !== 1'b1)
+      fail("ahb_hreadyout low at the end of the fabric reset");
+    release_fabric_reset();
+    label = $sformatf("fabric release %0.0f ps after an edge, writes to %h and %s",
+                      now_ps() - (fabric_rise_ps - fabric_period_ps), thr_address, second_name);
+    if (verbose)
+      $display("sre_tb: %s", label);
+
+    // writes at the first two edges, then read-back
+    burst_add(1'b1, thr_address, thr_value);
+    burst_add(1'b1, second_address, second_value);
+    burst_add(1'b0, ADDR_STATUS, 32'b0);
+    burst_add(1'b0, thr_address, 32'b0);
+    burst_add(1'b0, second_address, 32'b0);
+    burst_add(1'b0, ADDR_ID, 32'b0);
+    ahb_burst(label);
+    release_iterations++;
+    release_waits += burst_waits[0] + burst_waits[1];
+    if (verbose)
+      $display("sre_tb: %s: wait states %0d and %0d", label, burst_waits[0], burst_waits[1]);
+    if (burst_rdata[3] !== thr_value)
+      fail($sformatf("%s: THR word %h reads %h, expected %h", label, thr_address, burst_rdata[3], thr_value));
+    if (burst_rdata[4] !== second_value)
+      fail($sformatf("%s: %s reads %h, expected %h", label, second_name, burst_rdata[4], second_value));
+    if (burst_rdata[2][16] !== 1'b1)
+      fail($sformatf("%s: STATUS %h, no configuration copy pending after the writes", label, burst_rdata[2]));
+    if (burst_rdata[5] !== ID_VALUE)
+      fail($sformatf("%s: ID reads %h", label, burst_rdata[5]));
+    for (int index = 2; index < 6; index++)
+      if (burst_waits[index] != 0)
+        fail($sformatf("%s: read of %h held for %0d fabric cycles", label, burst_address[index], burst_waits[index]));
+
+    // the copy of the new configuration, then a pass on it
+    poll_status();
+    model_checkpoint();
+    ahb_read(ADDR_CONFIG, value);
+    if (value !== {19'b0, fabric_config.pool, 3'b0, fabric_config.top})
+      fail($sformatf("%s: CONFIG reads %h, expected %h", label, value, {19'b0, fabric_config.pool, 3'b0, fabric_config.top}));
+    if (config_second)
+      ahb_write(ADDR_IRQ_ENABLE, 32'h1);
+    rt_clean_request({label, ", request after it"});
+  endtask
+
   // asserts the chosen resets in cycle at_cycle, for exactly the minimum length
   task automatic sweep_reset(input bit do_core, input bit do_fabric, input longint at_cycle);
     real offset;
@@ -1596,10 +1757,10 @@ module sre_tb;
             @(fabric_drive);
           safe_delay(fabric_phase - DRIVE_PS);
           release_fabric_reset();
-          // an access in the first cycle after the release may be ignored, never held or wrong
+          // an access in the first cycle after the release
           if (!ahb_busy) begin
             ahb_access(1'b0, ADDR_ID, 32'b0, 1'b1, value);
-            if (value !== ID_VALUE && value !== 32'b0)
+            if (value !== ID_VALUE)
               fail($sformatf("ID read in the first cycle after the fabric reset gave %h", value));
           end
         end
@@ -1936,6 +2097,12 @@ module sre_tb;
     rt_clean_request("first request");
     rt_checkpoint();
 
+    // transfers at the fabric release, at phases spread over the fabric cycle
+    for (int index = 0; index < RELEASE_PHASES; index++)
+      rt_release_transfers(100 + 550 * index + 275 * (sweep_first % 2), ((index + sweep_first) % 2) == 1);
+    $display("sre_tb: %0d fabric releases with writes at the first two edges, %0d wait states in their data phases",
+             release_iterations, release_waits);
+
     // of the shared offsets, the sweep_first-th of each list and every sweep_step-th after it
     for (int kind = 0; kind < 3; kind++)
       for (int status_mode = 0; status_mode < 2; status_mode++) begin
@@ -2130,6 +2297,9 @@ module sre_tb;
     early_subch = 5'b0;
     early_priority = 3'b0;
     fabric_config = default_config();
+    burst_count = 0;
+    release_iterations = 0;
+    release_waits = 0;
 
     // plusargs
     test_name = "";

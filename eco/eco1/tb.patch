@@ -55,7 +55,7 @@
     * - ``+test=random2 +seed=8 +fabric_phase_ps=500``
 --- a/tb/sre_tb.sv
 +++ b/tb/sre_tb.sv
-@@ -807,9 +807,10 @@
+@@ -887,9 +887,10 @@
    endtask
  
    // comparison of a result stream with expected blocks
@@ -67,7 +67,7 @@
             expected.empty == seen.empty && expected.threshold == seen.threshold &&
             expected.short_pass == seen.short_pass;
    endfunction
-@@ -870,7 +871,7 @@
+@@ -950,7 +951,7 @@
      int pc;
      bit finished;
  
@@ -76,7 +76,7 @@
      handle = $fopen(file_name, "r");
      if (handle == 0)
        fail({"cannot open ", file_name});
-@@ -998,6 +999,8 @@
+@@ -1078,6 +1079,8 @@
      forever begin
        next = case_mem[pc];
        if (next[63:56] == 8'h07) begin
@@ -85,7 +85,7 @@
          expected_q.push_back(expected_beat_t'({next[7:0], next[12:8], next[17:13], next[25:18], next[38:26],
                                                 next[39], next[40], next[45:41], next[46]}));
          pc++;
-@@ -1193,8 +1196,9 @@
+@@ -1273,8 +1276,9 @@
            if (level > int'(map_level[slot][subch])) begin
              map_level[slot][subch] = 5'(level);
              map_mask[slot][subch] = 8'd1 << record.priority_field;

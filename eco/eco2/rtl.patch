@@ -1,6 +1,6 @@
 --- a/rtl/sre_regs.sv
 +++ b/rtl/sre_regs.sv
-@@ -69,6 +69,8 @@
+@@ -70,6 +70,8 @@
    logic [13:0] last_surv;
    logic        irq_status;
    logic        irq_enable;
@@ -9,7 +9,7 @@
  
    logic [31:0] thr_word [16];
  
-@@ -111,8 +113,8 @@
+@@ -113,8 +115,8 @@
          ADDR_CONFIG:     ahb_hrdata = {19'd0, cfg_pool, 3'd0, cfg_top};
          ADDR_STATUS:     ahb_hrdata = {7'd0, valid_sync, 7'd0, pending, 7'd0, last_short, 3'd0, last_k};
          ADDR_COUNTS:     ahb_hrdata = {2'd0, last_surv, 2'd0, last_cand};
@@ -20,7 +20,7 @@
          default: begin
            if (dp_addr[9:4] == ADDR_THR_ROW) begin
              ahb_hrdata = thr_word[dp_addr[3:0]];
-@@ -155,24 +157,32 @@
+@@ -157,24 +159,32 @@
      assign cfg_thr[32*w +: 32] = word;
    end
  

@@ -1,6 +1,6 @@
 --- a/tb/sre_tb.sv
 +++ b/tb/sre_tb.sv
-@@ -23,6 +23,8 @@
+@@ -25,6 +25,8 @@
    localparam int RES_ALWAYS = 0;
    localparam int RES_RANDOM = 1;
    localparam int RES_HOLD_LAST = 2;
@@ -9,7 +9,7 @@
  
    typedef struct packed {
      logic [7:0] slot;
-@@ -191,7 +193,7 @@
+@@ -193,7 +195,7 @@
    // reset bookkeeping
    int core_epoch;
    int fabric_epoch;
@@ -18,7 +18,7 @@
    int midpass_pc;
    longint core_assert_cycle;
    longint core_release_cycle;
-@@ -210,6 +212,7 @@
+@@ -212,6 +214,7 @@
    logic sample_req_ready;
    logic sample_hreadyout;
    logic [31:0] sample_hrdata;
@@ -26,7 +26,7 @@
  
    // result stream state
    int result_mode;
-@@ -221,6 +224,7 @@
+@@ -223,6 +226,7 @@
    longint pass_accept_cycle;
    longint last_pass_done_cycle;
    real last_pass_done_ps;
@@ -34,7 +34,7 @@
    int passes_done;
    bit hold_pending;
    int hold_epoch;
-@@ -229,8 +233,10 @@
+@@ -231,8 +235,10 @@
  
    // register shadows
    bit irq_enable_shadow;
@@ -45,7 +45,7 @@
    bit ahb_busy;
  
    // pulse inputs
-@@ -282,6 +288,8 @@
+@@ -294,6 +300,8 @@
    int held_completed;
    int held_aborted;
    int early_requests;
@@ -54,7 +54,7 @@
    bit early_armed;
    logic [15:0] early_start;
    logic [8:0] early_length;
-@@ -409,8 +417,10 @@
+@@ -421,8 +429,10 @@
      fabric_assert_cycle = fabric_cycle;
      fabric_assert_ps = now_ps();
      irq_enable_shadow = 1'b0;
@@ -65,7 +65,7 @@
      model_fabric_reset();
    endtask
  
-@@ -527,6 +537,8 @@
+@@ -539,6 +549,8 @@
          passes_done++;
          last_pass_done_cycle = core_cycle;
          last_pass_done_ps = now_ps();
@@ -74,7 +74,7 @@
        end
      end
  
-@@ -546,8 +558,12 @@
+@@ -558,8 +570,12 @@
    end
  
    task automatic fabric_presample();
@@ -87,7 +87,7 @@
      if (!fabric_armed && rst_fabric_n === 1'b1 && fabric_cycle > fabric_release_cycle + 2)
        fabric_armed = 1'b1;
      if (fabric_armed) begin
-@@ -564,10 +580,13 @@
+@@ -576,10 +592,13 @@
          fail("irq high during the fabric reset");
      end
      if (fabric_armed && rst_fabric_n === 1'b1 && irq === 1'b1 && fabric_cycle > fabric_release_cycle + 1) begin
@@ -104,7 +104,7 @@
      end
    endtask
  
-@@ -752,6 +771,39 @@
+@@ -764,6 +783,39 @@
        note_write(address, wdata, epoch == fabric_epoch);
    endtask
  
@@ -144,7 +144,7 @@
    task automatic ahb_write(input logic [11:0] address, input logic [31:0] wdata);
      logic [31:0] unused;
      ahb_access(1'b1, address, wdata, 1'b0, unused);
-@@ -765,8 +817,11 @@
+@@ -777,8 +829,11 @@
      config_t updated;
      if (address == ADDR_IRQ_STATUS && wdata[0] && took_effect)
        irq_clear_ps = now_ps();
@@ -156,7 +156,7 @@
        irq_enable_change_cycle = fabric_cycle;
      end
      if (address == ADDR_CONFIG || address[11:6] == 6'b000001) begin
-@@ -870,7 +925,7 @@
+@@ -950,7 +1005,7 @@
      int pc;
      bit finished;
  
@@ -165,7 +165,7 @@
      handle = $fopen(file_name, "r");
      if (handle == 0)
        fail({"cannot open ", file_name});
-@@ -970,6 +1025,13 @@
+@@ -1050,6 +1105,13 @@
          fabric_reset_pulse(int'(word[15:0]));
          pc++;
        end
@@ -179,7 +179,7 @@
        default: handled = 1'b0;
      endcase
    endtask
-@@ -1446,6 +1508,12 @@
+@@ -1526,6 +1588,12 @@
          pass_summaries.push_back({block_status(index), block_counts(index)});
    endtask
  
@@ -192,7 +192,7 @@
    function automatic bit summary_allowed(input logic [31:0] status, input logic [31:0] counts);
      foreach (last_summaries[index])
        if (status[8:0] === last_summaries[index][40:32] && counts === last_summaries[index][31:0])
-@@ -1507,7 +1575,13 @@
+@@ -1587,7 +1655,13 @@
                       summary_text()));
      summary_status = status;
      summary_counts = counts;
@@ -207,7 +207,7 @@
      ahb_read(ADDR_IRQ_STATUS, value);
      if (value !== 32'h0)
        fail($sformatf("%s: IRQ_STATUS %h after its clear", label, value));
-@@ -1666,6 +1740,7 @@
+@@ -1827,6 +1901,7 @@
      passes_before = passes_done;
      last_known = 1'b0;
      last_end_ps = 0.0;
@@ -215,7 +215,7 @@
  
      early_armed = do_core;
      random_request(early_start, early_window, early_count, early_priority_value);
-@@ -1737,6 +1812,7 @@
+@@ -1898,6 +1973,7 @@
          last_known = 1'b1;
          last_summaries = pass_summaries;
          last_end_ps = last_pass_done_ps;
@@ -223,7 +223,7 @@
        end
      end
  
-@@ -1761,6 +1837,7 @@
+@@ -1922,6 +1998,7 @@
        last_known = 1'b1;
        last_summaries = pass_summaries;
        last_end_ps = last_pass_done_ps;
@@ -231,7 +231,7 @@
      end
      early_armed = 1'b0;
  
-@@ -1794,6 +1871,15 @@
+@@ -1955,6 +2032,15 @@
      end else if (status[8:0] !== summary_status[8:0] || counts !== summary_counts)
        fail($sformatf("%s: IRQ_STATUS clear but STATUS %h COUNTS %h, expected %h %h", label, status, counts,
                       summary_status, summary_counts));
@@ -247,7 +247,7 @@
      if (do_fabric) begin
        ahb_read(ADDR_IRQ_ENABLE, value);
        if (value !== 32'h0)
-@@ -1801,13 +1887,15 @@
+@@ -1962,13 +2048,15 @@
        if (irq !== 1'b0)
          fail({label, ": irq high after the fabric reset"});
      end
@@ -264,7 +264,7 @@
      ahb_write(ADDR_IRQ_ENABLE, 32'h1);
      summary_status = status;
      summary_counts = counts;
-@@ -1955,6 +2043,7 @@
+@@ -2122,6 +2210,7 @@
        @(core_drive);
      $display("sre_tb: %0d reset iterations, %0d held passes completed and %0d aborted, %0d requests at a core release, %0d records",
               iterations, held_completed, held_aborted, early_requests, table_q.size());
@@ -272,7 +272,7 @@
    endtask
  
    // wide requests, whose last candidate groups of each slot leave lanes idle
-@@ -1998,7 +2087,7 @@
+@@ -2165,7 +2254,7 @@
          ahb_write(12'h040 + 12'(8 * row + 4 * half), word);
        end
      ahb_write(ADDR_CONFIG, CONFIG_RESET);
@@ -281,7 +281,7 @@
      ahb_write(ADDR_IRQ_ENABLE, 32'h1);
      poll_status();
      model_checkpoint();
-@@ -2010,6 +2099,175 @@
+@@ -2177,6 +2266,175 @@
      end
    endtask
  
@@ -457,7 +457,7 @@
    // main
    task automatic initial_reset();
      core_assert_cycle = 0;
-@@ -2085,6 +2343,7 @@
+@@ -2252,6 +2510,7 @@
      sample_req_ready = 1'b0;
      sample_hreadyout = 1'b0;
      sample_hrdata = 32'b0;
@@ -465,7 +465,7 @@
      result_mode = RES_ALWAYS;
      backpressure_percent = 100;
      last_release = 1'b0;
-@@ -2094,13 +2353,16 @@
+@@ -2261,13 +2520,16 @@
      pass_accept_cycle = 0;
      last_pass_done_cycle = 0;
      last_pass_done_ps = -1.0e15;
@@ -482,7 +482,7 @@
      ahb_busy = 1'b0;
      est_active = 1'b0;
      last_strobe_cycle = -1000;
-@@ -2124,6 +2386,8 @@
+@@ -2291,6 +2553,8 @@
      held_completed = 0;
      held_aborted = 0;
      early_requests = 0;
@@ -491,7 +491,7 @@
      early_armed = 1'b0;
      early_start = 16'b0;
      early_length = 9'b0;
-@@ -2170,8 +2434,10 @@
+@@ -2340,8 +2604,10 @@
        run_resets();
      else
        run_case();
@@ -545,7 +545,7 @@
     * - ``+test=history +seed=5``
       - RSSI history ages, strobes during passes, history clears
     * - ``+test=merge +seed=6``
-@@ -311,6 +314,50 @@
+@@ -373,6 +376,50 @@
  reads the whole reservation table, so that even a pass of one beat takes
  about 580 cycles.
  

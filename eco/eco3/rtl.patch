@@ -1,6 +1,6 @@
 --- a/rtl/sre_regs.sv
 +++ b/rtl/sre_regs.sv
-@@ -131,7 +131,7 @@
+@@ -133,7 +133,7 @@
        cfg_pool <= 5'd27;
      end else if (write_done && dp_addr == ADDR_CONFIG) begin
        cfg_top <= ahb_hwdata[4:0];

@@ -1,6 +1,6 @@
 --- a/tb/sre_tb.sv
 +++ b/tb/sre_tb.sv
-@@ -925,7 +925,7 @@
+@@ -1005,7 +1005,7 @@
      int pc;
      bit finished;
  
