@@ -23,11 +23,13 @@ cases:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-early: $(BUILD_DIR)/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
+# the placed design is the frozen netlist's
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FROZEN_DIR)/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-floorplan-check: $(BUILD_DIR)/placed.def
-	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/placed.def --settings flow/settings.mk --synth-report $(BUILD_DIR)/synth.rpt
+floorplan-check: place
+	python3 scripts/check_floorplan.py --def $(FROZEN_DIR)/placed.def --settings flow/settings.mk \
+	  --synth-report $(FROZEN_DIR)/synth.rpt
 
 route-check: $(BUILD_DIR)/final.gds
 	python3 scripts/check_route.py $(BUILD_DIR)/reports
