@@ -16,14 +16,40 @@ PORT_BUFFER_DISTANCE = 5.0
 PORT_CAPACITANCE_LIMIT = 2.0
 
 
+# the project's own rows of signoff/pending name an item of this check as route/ITEM; a listed item that fails is
+# a known miss, and one that passes fails, since its row must go
+PENDING = "signoff/pending"
+
+
+def pending_items(path):
+    items = {}
+    if os.path.exists(path):
+        for line in open(path).read().splitlines():
+            words = line.split(None, 1)
+            if words and words[0].startswith("route/"):
+                items[words[0][len("route/"):]] = words[1] if len(words) > 1 else ""
+    return items
+
+
 class Report:
-    def __init__(self, folder):
+    def __init__(self, folder, pending):
         self.folder = folder
+        self.pending = pending
         self.failed = 0
+        self.missed = 0
+        self.seen = set()
 
     def check(self, name, ok, text):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
-        self.failed += not ok
+        self.seen.add(name)
+        if name in self.pending and not ok:
+            print(f"MISS {name}: {text} (signoff/pending: {self.pending[name]})")
+            self.missed += 1
+        elif name in self.pending:
+            print(f"FAIL {name}: {text}, but signoff/pending lists it as a miss")
+            self.failed += 1
+        else:
+            print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
+            self.failed += not ok
 
     def lines(self, name, file):
         path = os.path.join(self.folder, file)
@@ -191,8 +217,9 @@ def check_ports(report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports")
+    parser.add_argument("--pending", default=PENDING)
     arguments = parser.parse_args()
-    report = Report(arguments.reports)
+    report = Report(arguments.reports, pending_items(arguments.pending))
     check_drc(report)
     check_wiring(report)
     check_slack(report)
@@ -200,7 +227,10 @@ def main():
     check_scan(report)
     check_vt(report)
     check_ports(report)
-    print(f"{report.failed} route checks failed")
+    for name in sorted(set(report.pending) - report.seen):
+        print(f"FAIL {name}: listed in signoff/pending, but the check has no such item")
+        report.failed += 1
+    print(f"{report.failed} route checks failed, {report.missed} listed misses")
     return 1 if report.failed else 0
 
 

@@ -6,6 +6,17 @@ synth = "build/sre/synth.v"
 def = "build/sre/final.def"
 gds = "build/sre/final.gds"
 
+# the base revision is the netlist frozen at R5 with the fabric-reset change made on its routed database
+[frozen]
+start = "build/sre/frozen/final.def"
+keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
+
+# the specification's limit for a change after netlist freeze
+[[goal]]
+figure = "eco_size"
+value = "cells_added + cells_moved"
+max = 300
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -73,10 +84,10 @@ load_ff = 4
 # the floorplan check is seen to fail on a pin moved to the wrong edge
 [[fault]]
 name = "mac_pin_on_west_edge"
-build = "python3 tests/faults/move_mac_pin.py build/sre/placed.def"
-command = "python3 scripts/check_floorplan.py --def build/sre/placed.def --settings flow/settings.mk"
+build = "python3 tests/faults/move_mac_pin.py build/sre/frozen/placed.def"
+command = "python3 scripts/check_floorplan.py --def build/sre/frozen/placed.def --settings flow/settings.mk"
 says = "FAIL pins"
-needs = ["build/sre/placed.def"]
+needs = ["build/sre/frozen/placed.def"]
 
 # netlist structure
 [[allow]]
@@ -128,29 +139,29 @@ reason = "the synchronized fabric reset enters the core's own synchronizer, whic
 name = "clock_skew_over_target"
 build = "python3 tests/faults/damage_final_reports.py clock build/sre/reports"
 command = "python3 scripts/check_route.py build/sre/reports"
-says = "FAIL clock/slow"
-needs = ["build/sre/reports/final_clock.rpt", "build/sre/reports/final_slack.rpt", "build/sre/reports/final_drc.rpt", "build/sre/reports/scan_chains.rpt", "build/sre/reports/final_scan_trace.rpt", "build/sre/reports/final_vt.rpt", "build/sre/reports/final_ports.rpt"]
+says = "FAIL clock/fast"
+needs = ["build/sre/reports/final_clock.rpt", "build/sre/reports/final_wiring.rpt", "build/sre/reports/final_slack.rpt", "build/sre/reports/final_drc.rpt", "build/sre/reports/scan_chains.rpt", "build/sre/reports/final_scan_trace.rpt", "build/sre/reports/final_vt.rpt", "build/sre/reports/final_ports.rpt"]
 
 [[fault]]
 name = "scan_chain_to_other_output"
 build = "python3 tests/faults/damage_final_reports.py scan build/sre/reports"
 command = "python3 scripts/check_route.py build/sre/reports"
 says = "FAIL scan/chain3"
-needs = ["build/sre/reports/final_clock.rpt", "build/sre/reports/final_slack.rpt", "build/sre/reports/final_drc.rpt", "build/sre/reports/scan_chains.rpt", "build/sre/reports/final_scan_trace.rpt", "build/sre/reports/final_vt.rpt", "build/sre/reports/final_ports.rpt"]
+needs = ["build/sre/reports/final_clock.rpt", "build/sre/reports/final_wiring.rpt", "build/sre/reports/final_slack.rpt", "build/sre/reports/final_drc.rpt", "build/sre/reports/scan_chains.rpt", "build/sre/reports/final_scan_trace.rpt", "build/sre/reports/final_vt.rpt", "build/sre/reports/final_ports.rpt"]
 
 [[fault]]
 name = "slvt_share_over_target"
 build = "python3 tests/faults/damage_final_reports.py vt build/sre/reports"
 command = "python3 scripts/check_route.py build/sre/reports"
 says = "FAIL vt/slvt"
-needs = ["build/sre/reports/final_clock.rpt", "build/sre/reports/final_slack.rpt", "build/sre/reports/final_drc.rpt", "build/sre/reports/scan_chains.rpt", "build/sre/reports/final_scan_trace.rpt", "build/sre/reports/final_vt.rpt", "build/sre/reports/final_ports.rpt"]
+needs = ["build/sre/reports/final_clock.rpt", "build/sre/reports/final_wiring.rpt", "build/sre/reports/final_slack.rpt", "build/sre/reports/final_drc.rpt", "build/sre/reports/scan_chains.rpt", "build/sre/reports/final_scan_trace.rpt", "build/sre/reports/final_vt.rpt", "build/sre/reports/final_ports.rpt"]
 
 [[fault]]
 name = "port_buffer_away_from_pin"
 build = "python3 tests/faults/damage_final_reports.py ports build/sre/reports"
 command = "python3 scripts/check_route.py build/sre/reports"
 says = "FAIL ports/distance"
-needs = ["build/sre/reports/final_clock.rpt", "build/sre/reports/final_slack.rpt", "build/sre/reports/final_drc.rpt", "build/sre/reports/scan_chains.rpt", "build/sre/reports/final_scan_trace.rpt", "build/sre/reports/final_vt.rpt", "build/sre/reports/final_ports.rpt"]
+needs = ["build/sre/reports/final_clock.rpt", "build/sre/reports/final_wiring.rpt", "build/sre/reports/final_slack.rpt", "build/sre/reports/final_drc.rpt", "build/sre/reports/scan_chains.rpt", "build/sre/reports/final_scan_trace.rpt", "build/sre/reports/final_vt.rpt", "build/sre/reports/final_ports.rpt"]
 
 # the scan shift simulation is seen to fail on a chain cut in the netlist, once in the trace and once in shifting
 [[fault]]

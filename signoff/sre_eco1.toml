@@ -131,29 +131,29 @@ reason = "the synchronized fabric reset enters the core's own synchronizer, whic
 name = "clock_skew_over_target"
 build = "python3 tests/faults/damage_final_reports.py clock build/sre_eco1/reports"
 command = "python3 scripts/check_route.py build/sre_eco1/reports"
-says = "FAIL clock/slow"
-needs = ["build/sre_eco1/reports/final_clock.rpt", "build/sre_eco1/reports/final_slack.rpt", "build/sre_eco1/reports/final_drc.rpt", "build/sre_eco1/reports/scan_chains.rpt", "build/sre_eco1/reports/final_scan_trace.rpt", "build/sre_eco1/reports/final_vt.rpt", "build/sre_eco1/reports/final_ports.rpt"]
+says = "FAIL clock/fast"
+needs = ["build/sre_eco1/reports/final_clock.rpt", "build/sre_eco1/reports/final_wiring.rpt", "build/sre_eco1/reports/final_slack.rpt", "build/sre_eco1/reports/final_drc.rpt", "build/sre_eco1/reports/scan_chains.rpt", "build/sre_eco1/reports/final_scan_trace.rpt", "build/sre_eco1/reports/final_vt.rpt", "build/sre_eco1/reports/final_ports.rpt"]
 
 [[fault]]
 name = "scan_chain_to_other_output"
 build = "python3 tests/faults/damage_final_reports.py scan build/sre_eco1/reports"
 command = "python3 scripts/check_route.py build/sre_eco1/reports"
 says = "FAIL scan/chain3"
-needs = ["build/sre_eco1/reports/final_clock.rpt", "build/sre_eco1/reports/final_slack.rpt", "build/sre_eco1/reports/final_drc.rpt", "build/sre_eco1/reports/scan_chains.rpt", "build/sre_eco1/reports/final_scan_trace.rpt", "build/sre_eco1/reports/final_vt.rpt", "build/sre_eco1/reports/final_ports.rpt"]
+needs = ["build/sre_eco1/reports/final_clock.rpt", "build/sre_eco1/reports/final_wiring.rpt", "build/sre_eco1/reports/final_slack.rpt", "build/sre_eco1/reports/final_drc.rpt", "build/sre_eco1/reports/scan_chains.rpt", "build/sre_eco1/reports/final_scan_trace.rpt", "build/sre_eco1/reports/final_vt.rpt", "build/sre_eco1/reports/final_ports.rpt"]
 
 [[fault]]
 name = "slvt_share_over_target"
 build = "python3 tests/faults/damage_final_reports.py vt build/sre_eco1/reports"
 command = "python3 scripts/check_route.py build/sre_eco1/reports"
 says = "FAIL vt/slvt"
-needs = ["build/sre_eco1/reports/final_clock.rpt", "build/sre_eco1/reports/final_slack.rpt", "build/sre_eco1/reports/final_drc.rpt", "build/sre_eco1/reports/scan_chains.rpt", "build/sre_eco1/reports/final_scan_trace.rpt", "build/sre_eco1/reports/final_vt.rpt", "build/sre_eco1/reports/final_ports.rpt"]
+needs = ["build/sre_eco1/reports/final_clock.rpt", "build/sre_eco1/reports/final_wiring.rpt", "build/sre_eco1/reports/final_slack.rpt", "build/sre_eco1/reports/final_drc.rpt", "build/sre_eco1/reports/scan_chains.rpt", "build/sre_eco1/reports/final_scan_trace.rpt", "build/sre_eco1/reports/final_vt.rpt", "build/sre_eco1/reports/final_ports.rpt"]
 
 [[fault]]
 name = "port_buffer_away_from_pin"
 build = "python3 tests/faults/damage_final_reports.py ports build/sre_eco1/reports"
 command = "python3 scripts/check_route.py build/sre_eco1/reports"
 says = "FAIL ports/distance"
-needs = ["build/sre_eco1/reports/final_clock.rpt", "build/sre_eco1/reports/final_slack.rpt", "build/sre_eco1/reports/final_drc.rpt", "build/sre_eco1/reports/scan_chains.rpt", "build/sre_eco1/reports/final_scan_trace.rpt", "build/sre_eco1/reports/final_vt.rpt", "build/sre_eco1/reports/final_ports.rpt"]
+needs = ["build/sre_eco1/reports/final_clock.rpt", "build/sre_eco1/reports/final_wiring.rpt", "build/sre_eco1/reports/final_slack.rpt", "build/sre_eco1/reports/final_drc.rpt", "build/sre_eco1/reports/scan_chains.rpt", "build/sre_eco1/reports/final_scan_trace.rpt", "build/sre_eco1/reports/final_vt.rpt", "build/sre_eco1/reports/final_ports.rpt"]
 
 # the scan shift simulation is seen to fail on a chain cut in the netlist, once in the trace and once in shifting
 [[fault]]

@@ -134,29 +134,29 @@ reason = "the synchronized fabric reset enters the core's own synchronizer, whic
 name = "clock_skew_over_target"
 build = "python3 tests/faults/damage_final_reports.py clock build/sre_eco2/reports"
 command = "python3 scripts/check_route.py build/sre_eco2/reports"
-says = "FAIL clock/slow"
-needs = ["build/sre_eco2/reports/final_clock.rpt", "build/sre_eco2/reports/final_slack.rpt", "build/sre_eco2/reports/final_drc.rpt", "build/sre_eco2/reports/scan_chains.rpt", "build/sre_eco2/reports/final_scan_trace.rpt", "build/sre_eco2/reports/final_vt.rpt", "build/sre_eco2/reports/final_ports.rpt"]
+says = "FAIL clock/fast"
+needs = ["build/sre_eco2/reports/final_clock.rpt", "build/sre_eco2/reports/final_wiring.rpt", "build/sre_eco2/reports/final_slack.rpt", "build/sre_eco2/reports/final_drc.rpt", "build/sre_eco2/reports/scan_chains.rpt", "build/sre_eco2/reports/final_scan_trace.rpt", "build/sre_eco2/reports/final_vt.rpt", "build/sre_eco2/reports/final_ports.rpt"]
 
 [[fault]]
 name = "scan_chain_to_other_output"
 build = "python3 tests/faults/damage_final_reports.py scan build/sre_eco2/reports"
 command = "python3 scripts/check_route.py build/sre_eco2/reports"
 says = "FAIL scan/chain3"
-needs = ["build/sre_eco2/reports/final_clock.rpt", "build/sre_eco2/reports/final_slack.rpt", "build/sre_eco2/reports/final_drc.rpt", "build/sre_eco2/reports/scan_chains.rpt", "build/sre_eco2/reports/final_scan_trace.rpt", "build/sre_eco2/reports/final_vt.rpt", "build/sre_eco2/reports/final_ports.rpt"]
+needs = ["build/sre_eco2/reports/final_clock.rpt", "build/sre_eco2/reports/final_wiring.rpt", "build/sre_eco2/reports/final_slack.rpt", "build/sre_eco2/reports/final_drc.rpt", "build/sre_eco2/reports/scan_chains.rpt", "build/sre_eco2/reports/final_scan_trace.rpt", "build/sre_eco2/reports/final_vt.rpt", "build/sre_eco2/reports/final_ports.rpt"]
 
 [[fault]]
 name = "slvt_share_over_target"
 build = "python3 tests/faults/damage_final_reports.py vt build/sre_eco2/reports"
 command = "python3 scripts/check_route.py build/sre_eco2/reports"
 says = "FAIL vt/slvt"
-needs = ["build/sre_eco2/reports/final_clock.rpt", "build/sre_eco2/reports/final_slack.rpt", "build/sre_eco2/reports/final_drc.rpt", "build/sre_eco2/reports/scan_chains.rpt", "build/sre_eco2/reports/final_scan_trace.rpt", "build/sre_eco2/reports/final_vt.rpt", "build/sre_eco2/reports/final_ports.rpt"]
+needs = ["build/sre_eco2/reports/final_clock.rpt", "build/sre_eco2/reports/final_wiring.rpt", "build/sre_eco2/reports/final_slack.rpt", "build/sre_eco2/reports/final_drc.rpt", "build/sre_eco2/reports/scan_chains.rpt", "build/sre_eco2/reports/final_scan_trace.rpt", "build/sre_eco2/reports/final_vt.rpt", "build/sre_eco2/reports/final_ports.rpt"]
 
 [[fault]]
 name = "port_buffer_away_from_pin"
 build = "python3 tests/faults/damage_final_reports.py ports build/sre_eco2/reports"
 command = "python3 scripts/check_route.py build/sre_eco2/reports"
 says = "FAIL ports/distance"
-needs = ["build/sre_eco2/reports/final_clock.rpt", "build/sre_eco2/reports/final_slack.rpt", "build/sre_eco2/reports/final_drc.rpt", "build/sre_eco2/reports/scan_chains.rpt", "build/sre_eco2/reports/final_scan_trace.rpt", "build/sre_eco2/reports/final_vt.rpt", "build/sre_eco2/reports/final_ports.rpt"]
+needs = ["build/sre_eco2/reports/final_clock.rpt", "build/sre_eco2/reports/final_wiring.rpt", "build/sre_eco2/reports/final_slack.rpt", "build/sre_eco2/reports/final_drc.rpt", "build/sre_eco2/reports/scan_chains.rpt", "build/sre_eco2/reports/final_scan_trace.rpt", "build/sre_eco2/reports/final_vt.rpt", "build/sre_eco2/reports/final_ports.rpt"]
 
 # the route check is seen to fail on the base's stitch report, whose chain 15 lacks the two new flops
 [[fault]]
@@ -164,7 +164,7 @@ name = "scan_report_of_base"
 build = "cp build/sre/reports/scan_chains.rpt build/sre_eco2/reports/scan_chains.rpt"
 command = "python3 scripts/check_route.py build/sre_eco2/reports"
 says = "FAIL scan/chain15"
-needs = ["build/sre_eco2/reports/final_clock.rpt", "build/sre_eco2/reports/final_slack.rpt", "build/sre_eco2/reports/final_drc.rpt", "build/sre_eco2/reports/scan_chains.rpt", "build/sre_eco2/reports/final_scan_trace.rpt", "build/sre_eco2/reports/final_vt.rpt", "build/sre/reports/scan_chains.rpt"]
+needs = ["build/sre_eco2/reports/final_clock.rpt", "build/sre_eco2/reports/final_wiring.rpt", "build/sre_eco2/reports/final_slack.rpt", "build/sre_eco2/reports/final_drc.rpt", "build/sre_eco2/reports/scan_chains.rpt", "build/sre_eco2/reports/final_scan_trace.rpt", "build/sre_eco2/reports/final_vt.rpt", "build/sre/reports/scan_chains.rpt"]
 
 # the scan shift simulation is seen to fail on a chain cut in the netlist, once in the trace and once in shifting
 [[fault]]
