@@ -117,11 +117,15 @@ from = ["rst_core_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through the core reset synchronizers"
 
+# rst_fabric_n is asserted asynchronously and released through the fabric reset synchronizer, whose first stage
+# also holds off AHB data phases that start while the logic is still in reset, so the chain is not one that the
+# reset scheme takes; the stage reaches ahb_hreadyout only through a gate with the address-phase valid flag
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_fabric_n"]
+to = ["u_fabric_reset.stage", "u_fabric_reset.rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through the fabric reset synchronizer"
+reason = "the stage reaches ahb_hreadyout only together with the address-phase valid flag, which a master sets by a transfer at the first edge after its own reset, and AHB-Lite releases that reset after a rising edge of HCLK, so the stage has settled by then; with no such transfer the gate holds the output high whatever the stage does"
 
 [[crossing]]
 scheme = "reset"
