@@ -12,9 +12,12 @@ only the supply mesh, whose M9 straps are the block's supply pins. The ports
 and registers are specified in ``interface.rst``, and the floorplan and
 clocking are derived in ``plan.rst``.
 
-Every figure below names its source. Layout R5 is the routed base in
-``build/sre``, written by the flow of commit ``93de747``, with a buffer at
-each port's pin. The release run S8 is ``make signoff`` from a clean checkout
+Every figure below names its source. Layout R5 is the routed layout of the
+netlist frozen at commit ``93de747``, with a buffer at each port's pin, which
+``make final`` rebuilds in ``build/sre/frozen``. The base revision in
+``build/sre`` is R5 with the fabric-reset change made on its routed database
+(4 cells added, 9 nets routed again, ``plan.rst``, Netlist freeze), and its
+figures equal R5's wherever they are cited here. The release run S8 is ``make signoff`` from a clean checkout
 of commit ``45a88bc``, which rebuilt R5 and both revisions and ended with
 SIGNOFF PASS for the base (``runs/signoff.rst``). Its figures are in
 ``build/signoff/sre/report.json`` of that checkout. The release run S10,
@@ -61,7 +64,7 @@ Insertion delay
 The arrivals below are taken from each clock's pin to the clock pins of the
 registers, midway between the early and the late arrival with the 5%
 derates. The specification's limits are an insertion delay of at most 380 ps
-and a skew of at most 60 ps over the registers.
+and a skew of at most 60 ps, over every sink.
 
 .. list-table:: Clock arrival at the registers, layout R5
    :header-rows: 1
@@ -104,7 +107,10 @@ extracts the layout again. Both count the same 21,173 register clock pins of
 ``clk_core`` and 583 of ``clk_fabric`` (sign-off's ``registers`` figure,
 21,756, is their sum), and the memories are left out of them and given
 below. At the typical corner sign-off gives a mean ``clk_core`` arrival of
-216.9 ps. Every figure is within the limits.
+216.9 ps. Over every sink, memories included, ``clk_core`` arrives at 220.3 to
+294.6 ps at SS and 147.6 to 193.5 ps at FF, a skew of 74.4 and 45.9 ps. The
+74.4 ps at SS misses the 60 ps limit (``signoff/pending``); every other figure
+is within the limits.
 
 The port budgets count from the mean clock arrival at the block's registers
 (see Timing budgets). The chip must therefore balance the demodulator's clock
@@ -125,8 +131,6 @@ levels above the leaf buffer nearest to it (``MEMORY_CLOCK_LEAD`` in
 ``flow/settings.mk``). The memory inputs need 50 ps of hold at every corner,
 which a memory clocked at the leaves' level met only through about 3,000 hold
 buffers, and the read paths, which carry the map merge, gain the same time.
-The memories are held to arrive no later than the latest register and at most
-60 ps before the earliest.
 
 .. list-table:: Memory clock pins, layout R5 (``final_clock.rpt``)
    :header-rows: 1
@@ -148,11 +152,12 @@ The memories are held to arrive no later than the latest register and at most
      - history bank 0
 
 A chip-level report over every sink of ``clk_core`` shows most of these pins
-as the earliest sinks. The lead is part of the closed design and must not be
-balanced away. The skew limit applies to the registers only. In R5 history
-banks 0 and 1 are clocked up to 17.3 ps after the register mean, behind the
-other memories, because the rule above picks a feed net about 89 um from
-them (``runs/ports.rst``). They stay within the bounds.
+as the earliest sinks, and the earliest lies 30.6 ps before the earliest
+register, which takes the skew over every sink beyond the limit at SS. The
+lead is part of the closed design and must not be balanced away. In R5
+history banks 0 and 1 are clocked up to 17.3 ps after the register mean,
+behind the other memories, because the rule above picks a feed net about
+89 um from them (``runs/ports.rst``).
 
 Pins
 ----

@@ -38,6 +38,17 @@ synchronizer in its own domain (``sre_reset_sync``). The synchronizers are the
 only flops with an asynchronous clear, because the kit's scan flop has none.
 Every other flop takes the synchronized reset as a synchronous input.
 
+The register logic therefore stays in reset until the second ``clk_fabric``
+edge after ``rst_fabric_n`` rises, while AHB-Lite lets a master start a
+transfer at the first. The address-phase registers of the AHB slave have no
+reset, so they take a transfer at either edge, and the slave holds its data
+phase in wait states until the logic is out of reset. It tells the release
+from the reset itself by the fabric synchronizer's first stage
+(``rst_early_n``), which is low while the pin is low, so ``ahb_hreadyout``
+stays high throughout the reset. The first stage reaches the output only
+together with the address-phase valid flag, which only a transfer started
+after the master's own reset sets.
+
 Only three kinds of signal cross between the clocks. The configuration copy
 is a four-phase request and acknowledge, with the source registers held by
 AHB wait states from request to acknowledge and a staging register and guard
@@ -152,9 +163,13 @@ one buffer stage ahead of the leaves. The memories' inputs need 50 ps of hold
 at every corner, which a memory clocked at the leaves' level met only through
 about 3,000 hold buffers. The read paths, which carry the map merge, gain the
 same time, and the paths into the memories, which start at flops, had at least
-128 ps of setup slack to give. The skew limit of 60 ps is held over the
-registers. The memories are held to arrive no later than the latest register
-and at most 60 ps before the earliest. Shallow-light Steiner
+128 ps of setup slack to give. The skew limit of 60 ps holds over every sink
+of ``clk_core``, memories included. The base misses it at SS, where the
+earliest memory lies 30.6 ps before the earliest register and the skew over
+every sink is 74.4 ps (at FF 45.9 ps). Feeding the memories one level lower
+gave 68.2 ps, with history bank 0 after the latest register, because the
+rule above feeds history banks 0 and 1 from a leaf about 89 um away. The miss
+is listed in ``signoff/pending``. Shallow-light Steiner
 topologies (SALT: Provably Good Routing Topology by a Novel Steiner
 Shallow-Light Tree Algorithm, section 3) bound the source-to-sink length of
 the trunk and of the row broadcast while keeping their wire length close to
@@ -389,11 +404,31 @@ enable is held by ``scan_en`` or ``test_mode``.
 Netlist freeze
 --------------
 
-The netlist is frozen at commit ``93de747``. Its routed database is
-``build/sre/final.odb`` (layout R5), which ``make final`` rebuilds from that
-commit, and the revisions eco1 and eco2 start from it. From the freeze on, a
-change to the base needs a reason from a report, a review or a failing test,
-and both changed revisions are then rebuilt and signed off again.
+The netlist is frozen at commit ``93de747``, layout R5. Changes to the base
+after the freeze are made as a stage on R5's routed database, as the
+revisions' are, so that the revisions keep the netlist their stages query.
+``make final`` lays out R5 in ``build/sre/frozen`` from ``rtl/`` with the
+patch ``eco/frozen/rtl.patch``, which takes those changes out again, and
+``flow/ahb_reset.tcl`` then makes them on R5's final database and writes the
+base revision into ``build/sre``. ``build/sre/synth.v`` is the synthesis of
+``rtl/`` itself, the reference of the changed netlist in the equivalence
+check. The revisions eco1 and eco2 start from the base revision. From the
+freeze on, a change to the base needs a reason from a report, a review or a
+failing test, and every revision is then rebuilt and signed off again.
+
+.. list-table:: Changes to the base after netlist freeze
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - made by
+   * - AHB transfers that start in the first two fabric cycles after the
+       release of ``rst_fabric_n`` wait until the register logic is out of
+       reset (Clocks and resets)
+     - the twelve address-phase registers' two load enables and the ready
+       gate take the synchronized reset's released value from two tie cells,
+       and an OR2 and an AO22 give the ready while the logic is in reset:
+       4 cells added, 9 nets routed again
 
 The freeze was first declared at commit ``eac40bf`` (layout R4). It moved to
 R5 because the read-back of the hand-off views failed on R4
@@ -420,7 +455,7 @@ Functional changes after netlist freeze
 ---------------------------------------
 
 Each change is a scripted stage on a routed database. Revisions eco1 and eco2
-each start from the database of the frozen base on their own. Revision eco3
+each start from the base revision's database on their own. Revision eco3
 contains eco2 and starts from eco2's database, whose base layers are final, so
 it is made in metal only (Revision eco3 below). A revision's RTL and testbench
 change is
