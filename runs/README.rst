@@ -183,6 +183,46 @@ none. Routed runs report the flow's own slack on extracted parasitics.
      - 0
      - 31,447
      - ``eco3.rst``
+   * - R6b
+     - routed, new run of the changed RTL (first form), memory lead 1
+     - 4
+     - +12.5
+     - 0
+     - +7.9 (FF)
+     - 
+     - 0
+     - 31,369
+     - ``ahb_reset.rst``
+   * - R6c
+     - routed, new run of the changed RTL (second form), memory lead 1
+     - 4
+     - -1,074.2
+     - -1,074.2
+     - +8.4 (FF)
+     - 
+     - 0
+     - 31,508
+     - ``ahb_reset.rst``
+   * - R5L
+     - routed, R5's netlist with memory lead 1
+     - 4
+     - +11.8
+     - 0
+     - +7.8 (FF)
+     - 
+     - 0
+     - 31,487
+     - ``ahb_reset.rst``
+   * - E6
+     - change of the base on R5 (fabric reset), routed, GDS
+     - 4
+     - +12.0
+     - 0
+     - +7.5 (FF)
+     - 
+     - 0
+     - 31,447
+     - ``ahb_reset.rst``
 
 The cell area is that of the standard cells and memories that placement
 reports (design area). E1 and E2 are the scripted stages of the two
