@@ -4,6 +4,7 @@ sre,bench_selection_cycles_narrow,2120
 sre,cell_area_um2,17828.7
 sre,core_area_um2,50999.7
 sre,die_area_um2,53011.5
+sre,eco_size,4
 sre,excepted_endpoints,2276
 sre,exceptions,16
 sre,hold_slack_ns,0.005694
