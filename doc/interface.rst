@@ -500,12 +500,13 @@ pass's summary.
 
 A fabric reset sets every register to its reset value and lowers ``irq``.
 While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is high and transfers end
-without effect. The register logic stays in reset until the second
-``clk_fabric`` edge after the release. A transfer whose address phase is
-sampled at the first or second edge after the release, or whose data phase
-is in progress when ``rst_fabric_n`` rises, is held in wait states until then
-and completes with its effect. The core
-keeps running with its configuration. A pass that ends during the fabric reset
+without effect, including one whose address phase was sampled during the
+reset and whose data phase ends at the first edge after the release. The
+register logic stays in reset until the second ``clk_fabric`` edge after the
+release. A transfer whose address phase is sampled at the first or second
+edge after the release is held in wait states until then and completes with
+its effect, so a master may start a transfer in the first cycle after the
+release. The core keeps running with its configuration. A pass that ends during the fabric reset
 or in its synchronizer delay reports its summary when the fabric side comes out
 of reset, or not at all when its report was already taken; no event is made up.
 When more than one pass ends during one fabric reset, the first and the last

@@ -200,19 +200,21 @@ superseded by release 1.1. Its record follows as it was.
 
 ### Netlist freeze
 
-The netlist is frozen at commit `93de747`, and its routed database
-`build/sre/final.odb` (layout R5, rebuilt by `make final`) is the start of
-the functional changes eco1 and eco2. eco2's routed database is the next
-stepping, whose base layers are final, and the start of eco3. The freeze was first declared at commit `eac40bf`
-(layout R4). It moved to R5 because the read-back of R4's hand-off views
-failed (`runs/views.rst`): R4's port buffers lay where their loads pulled
-them, and 55 inputs carried more than 10 fF of wire that a timing model
-lumps into a pin capacitance. R5 keeps the RTL, outline, pins and every
-other stage, and puts one buffer at each port's pin (`runs/ports.rst`).
-Both revisions were rebuilt on R5 and signed off again. A later change to
-the base needs a reason from a report, a review or a failing test. The RTL
-was frozen before (`doc/plan.rst`); the outline is the 1.5:1 die that 56%
-utilization gives, die 282.096 x 187.92 um, core 277.776 x 183.60 um.
+The netlist is frozen at commit `93de747`, layout R5. `make final` lays R5
+out again in `build/sre/frozen` from `rtl/` with `eco/frozen/rtl.patch`,
+which takes out the change made to the base after the freeze, and its DEF
+equals R5's byte for byte. The base revision in `build/sre` is R5 with that
+change made on its routed database by `flow/ahb_reset.tcl` (layout E6: AHB
+transfers in the first two fabric cycles after a fabric reset wait until the
+register logic is out of reset; 4 cells added, 9 nets routed again,
+`runs/ahb_reset.rst`). A new run of the changed RTL was tried and not kept,
+because its synthesis drew the map merges in a form that eco1's stage does
+not take. The revisions eco1 and eco2 start from E6, and eco3 from eco2's
+layout, whose base layers are final. The freeze was first declared at commit
+`eac40bf` (layout R4) and moved to R5 because the read-back of R4's hand-off
+views failed (`runs/views.rst`). A later change to the base needs a reason
+from a report, a review or a failing test. The outline is the 1.5:1 die that
+56% utilization gives, die 282.096 x 187.92 um, core 277.776 x 183.60 um.
 
 ### Closed
 
@@ -285,9 +287,9 @@ utilization gives, die 282.096 x 187.92 um, core 277.776 x 183.60 um.
 | command | what it does |
 | --- | --- |
 | `make check` | the test command: model tests, function sign-off, flow to GDS, early sign-off, equivalence, floorplan and route checks, scan and reset simulations, and for each revision the lock, design and bench checks, the change on its routed start and its equivalence |
-| `make place`, `make final` | the flow to placement, or to the routed GDS, under `build/sre/` |
+| `make place`, `make final` | the frozen netlist's flow to placement under `build/sre/frozen/`, or to the base revision's routed GDS under `build/sre/` |
 | `make function` | `signoff` checks lock, design, bench, coverage and mutants |
-| `make early` | `signoff run --early` on the placed design |
+| `make early` | `signoff run --early` on the frozen netlist's placed design |
 | `make equiv` | equivalence of the synthesized netlist, or of `NETLIST=`, with the RTL |
 | `make signoff` | the four layouts to GDS, the whole sign-off run of `sre`, `sre_eco1`, `sre_eco2` and `sre_eco3` with `--release` one after another, and the own checks on each, its views and their read-back included (outside CI; two to four hours; run it alone). `SIGNOFF_NAMES`, `SIGNOFF_FLAGS` and `SIGNOFF_OWN_ONLY=1` narrow it |
 | `make scan-sim`, `make reset-sim` | gate-level scan shift and four-state reset simulations of the final netlist |
