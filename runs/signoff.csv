@@ -12,7 +12,7 @@ sre,max_delays_ns,0.8138
 sre,period_ns,0.8138
 sre,power_mw,203.941
 sre,setup_slack_ns,0.016574
-sre,synth_cells,99402
+sre,synth_cells,97054
 sre,timed_endpoints,91744
 sre,wire_length_um,891341
 sre_eco1,bench_selection_cycles,2896
@@ -28,7 +28,7 @@ sre_eco1,max_delays_ns,0.8138
 sre_eco1,period_ns,0.8138
 sre_eco1,power_mw,203.942
 sre_eco1,setup_slack_ns,0.016574
-sre_eco1,synth_cells,99652
+sre_eco1,synth_cells,97074
 sre_eco1,timed_endpoints,91744
 sre_eco1,wire_length_um,892690
 sre_eco2,bench_selection_cycles,2896
@@ -44,7 +44,7 @@ sre_eco2,max_delays_ns,0.8138
 sre_eco2,period_ns,0.8138
 sre_eco2,power_mw,203.942
 sre_eco2,setup_slack_ns,0.016574
-sre_eco2,synth_cells,96763
+sre_eco2,synth_cells,97706
 sre_eco2,timed_endpoints,91752
 sre_eco2,wire_length_um,891742
 sre_eco3,bench_selection_cycles,2896
@@ -60,6 +60,6 @@ sre_eco3,max_delays_ns,0.8138
 sre_eco3,period_ns,0.8138
 sre_eco3,power_mw,203.942
 sre_eco3,setup_slack_ns,0.016574
-sre_eco3,synth_cells,99531
+sre_eco3,synth_cells,97002
 sre_eco3,timed_endpoints,91752
 sre_eco3,wire_length_um,892590
