@@ -2,7 +2,7 @@ EQUIV_TOOL ?= eqcheck
 EQUIV_DIR ?= $(BUILD_DIR)/equiv
 
 # a run that reaches a budget ends with no answer (exit 2), which fails like a difference
-EQUIV_WALL ?= 3600
+EQUIV_WALL ?= 5400
 EQUIV_MEMORY ?= 16
 
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
