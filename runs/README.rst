@@ -223,6 +223,36 @@ none. Routed runs report the flow's own slack on extracted parasitics.
      - 0
      - 31,447
      - ``ahb_reset.rst``
+   * - E7
+     - change eco1 on E6, routed, GDS
+     - 4
+     - +12.0
+     - 0
+     - +7.5 (FF)
+     - 
+     - 0
+     - 31,469
+     - ``eco1.rst``, ``signoff.rst`` (S13b)
+   * - E8
+     - change eco2 on E6, routed, GDS
+     - 4
+     - +12.0
+     - 0
+     - +7.5 (FF)
+     - 
+     - 0
+     - 31,447
+     - ``eco2.rst``, ``signoff.rst`` (S13b)
+   * - E9
+     - change eco3 on E8, metal only, routed, GDS
+     - 4
+     - +12.0
+     - 0
+     - +7.5 (FF)
+     - 
+     - 0
+     - 31,447
+     - ``eco3.rst``, ``signoff.rst`` (S13b)
 
 The cell area is that of the standard cells and memories that placement
 reports (design area). E1 and E2 are the scripted stages of the two

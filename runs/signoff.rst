@@ -861,3 +861,55 @@ The other figures equal S10's in the three names it had (shift setup
 96.7% and 95.0%, coverage 99.4% and 98.7%), and eco3's equal eco2's. This is
 release 1.2: one ``make signoff`` of one commit with SIGNOFF PASS for all
 four names and every own check passing.
+
+Release run S13: the base failed ``record`` on the reference synthesis
+----------------------------------------------------------------------
+
+S13 is ``make signoff`` in a fresh clone of commit ``918cd49`` with an empty
+build folder and the lock folder beside the checkout, started at 12:00 UTC on
+2026-12-25 with nothing else on the machine. It built the frozen layout and
+the base change (328 s), eco1 (84 s), eco2 (89 s) and eco3 (107 s). The
+frozen layout's DEF equals R5's (``d0e9f475f7a4``); the base E6 is
+``de73af64237c``, eco1 ``a32524da9aa2``, eco2 ``ffaa32bae46d`` and eco3
+``e49a3a0e38c6``, the same as in the trial builds before it::
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail synth_cells: 97054, recorded as 99402 (within 1.99e+03)
+   SIGNOFF FAIL sre (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+
+Every other check passed, ``frozen`` 5 of 5 against R5 (4 cells added, 10
+nets routed again) and ``crossings`` 8 of 8 with ``other/rst_fabric_n``
+printed as not verified. ``synth_cells`` counts the reference synthesis,
+which is now the synthesis of the changed RTL and has 2.4% fewer cells than
+R5's netlist. The own checks that followed passed (floorplan, route with the
+listed skew miss, scan shift, reset). The run was then stopped: the revisions'
+rows of ``synth_cells`` held the old syntheses as well, eco1's and eco3's
+more than 2% off, and the whole run could no longer end within the session.
+The equivalence of the base's final netlist, left running beside the next
+runs, ended with no answer after 2,329 s (``the search for a relation used up
+its share``); alone on the machine the same job was proved in about 24
+minutes. The rows were written again by ``--only size --record`` runs on
+S13's build (commit ``c032805``).
+
+Runs S13b: the revisions on S13's build
+---------------------------------------
+
+With the ``synth_cells`` rows written again, the sign-off command ran on
+S13's build folder for ``sre_eco1``, ``sre_eco2`` and ``sre_eco3`` with
+``--release``, one after another from 12:56 UTC, at 8 jobs. These are runs
+of the command on one build of commit ``c032805``, not one ``make signoff``::
+
+   SIGNOFF PASS sre_eco1: 31 passed; not applicable: antenna, rebuilt, levels          1,965 s
+   SIGNOFF PASS sre_eco2: 31 passed; not applicable: antenna, rebuilt, levels          2,127 s
+   SIGNOFF PASS sre_eco3: 31 passed; not applicable: antenna, rebuilt, levels          about 2,080 s
+
+Each ``report.json`` gives ``release`` true and no check left unrun.
+``record`` passed 18 of 18 on each, ``frozen`` 5, 6 and 10 of their items,
+and ``crossings`` printed ``other/rst_fabric_n`` as not verified. The figures
+equal S12's within 0.4 ps of slack and clock and 0.01 mW of power, except
+the reference syntheses (97,074, 97,706 and 97,002 cells). The mutant check
+left the two survivors that ``tb/README.rst`` shows equivalent at the ports
+(``feed_lane_last`` and ``sort_mid_any``). The route check, the scan shift
+and the four-state reset passed on all three layouts. The own equivalence
+proofs of eco1 and eco2, started beside the sign-off runs, ended with no
+answer (eco1 after 2,369 s) or were stopped.
