@@ -41,32 +41,14 @@ for eco in eco1 eco2 eco3; do
   step "$eco-route-check" python3 scripts/check_route.py "build/sre_$eco/reports"
 done
 
-# each layout's netlist proved equal to its RTL; the four proofs take about 25 minutes each at 4 threads, so they run
-# side by side, each with its own work folder and log
-declare -A proofs=(
-  [equiv-final]="make equiv NETLIST=build/sre/final.v"
-  [eco1-equiv]="make eco1-equiv"
-  [eco2-equiv]="make eco2-equiv"
-  [eco3-equiv]="make eco3-equiv"
-)
-declare -A proof_pids
-declare -A proof_starts
-for name in equiv-final eco1-equiv eco2-equiv eco3-equiv; do
-  echo "== $name: ${proofs[$name]}"
-  proof_starts[$name]=$(date +%s)
-  ${proofs[$name]} > "build/check/$name.log" 2>&1 &
-  proof_pids[$name]=$!
+# each layout's netlist: sign-off's equivalence check proves it register by register against the synthesis of its
+# RTL, and eqcheck proves that synthesis equal to the RTL (the base's above). eqcheck gave no verdict on the layout
+# netlists of the base change within 5,400 s, since its search for a register relation does not pair by name.
+for name in sre sre_eco1 sre_eco2 sre_eco3; do
+  step "$name-layout-equiv" signoff run "signoff/$name.toml" --only equiv -j 4 --out "build/signoff/equiv-$name"
 done
-for name in equiv-final eco1-equiv eco2-equiv eco3-equiv; do
-  if wait "${proof_pids[$name]}"; then
-    passed=$((passed + 1))
-    echo "PASS $name ($(( $(date +%s) - proof_starts[$name] )) s)"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL $name ($(( $(date +%s) - proof_starts[$name] )) s)"
-  fi
-  tail -n 15 "build/check/$name.log"
+for eco in eco1 eco2 eco3; do
+  step "$eco-synth-equiv" make equiv BUILD_DIR="build/sre_$eco" RTL_FILE_LIST="build/sre_$eco/src/rtl/files.f"
 done
 
 echo "failed steps:${failures:- none}"

@@ -52,14 +52,16 @@ for name in $names; do
     step route make route-check
     step scan make scan-sim
     step reset make reset-sim
-    step equiv-final make equiv NETLIST=build/sre/final.v
+    # the final netlist is proved against the synthesis by the sign-off command's equiv check, and the synthesis
+    # against the RTL here
+    step equiv make equiv
   else
     eco=${name#sre_}
     # the route check reads the stage's reports; make route-check would run the base flow into that folder
     step "route-$eco" python3 scripts/check_route.py "build/$name/reports"
     step "scan-$eco" make scan-sim BUILD_DIR="build/$name"
     step "reset-$eco" make reset-sim BUILD_DIR="build/$name"
-    step "equiv-$eco" make "$eco-equiv"
+    step "equiv-$eco" make equiv BUILD_DIR="build/$name" RTL_FILE_LIST="build/$name/src/rtl/files.f"
   fi
 
   # hand-off views of the layout and their read-back against the flat block
