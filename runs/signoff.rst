@@ -884,11 +884,11 @@ which is now the synthesis of the changed RTL and has 2.4% fewer cells than
 R5's netlist. The own checks that followed passed (floorplan, route with the
 listed skew miss, scan shift, reset). The run was then stopped: the revisions'
 rows of ``synth_cells`` held the old syntheses as well, eco1's and eco3's
-more than 2% off, and the whole run could no longer end within the session.
+more than 2% off.
 The equivalence of the base's final netlist, left running beside the next
 runs, ended with no answer after 2,329 s (``the search for a relation used up
-its share``); alone on the machine the same job was proved in about 24
-minutes. The rows were written again by ``--only size --record`` runs on
+its share``). No run of that proof has given a verdict
+(``ahb_reset.rst``). The rows were written again by ``--only size --record`` runs on
 S13's build (commit ``c032805``).
 
 Runs S13b: the revisions on S13's build

@@ -20,30 +20,36 @@ in the east. `runs/images/routing.png` shows the wiring use over the die.
 
 ## Status
 
-Release 1.2 holds the base layout R5, the revisions eco1 and eco2 changed on
-it after netlist freeze, and the revision eco3, which contains eco2 and is
-made in metal only on eco2's layout. **All four are signed off with
-`--release` in one run: the release run S12, `make signoff` of commit
-`e53cc67`, gave SIGNOFF PASS for `sre`, `sre_eco1`, `sre_eco2` and
-`sre_eco3`, and every own check passed, the views' read-back included.**
+The design holds the base revision E6, which is the layout R5 of the netlist
+frozen at `93de747` with one change made on its routed database after the
+freeze (AHB transfers in the first two fabric cycles after a fabric reset
+wait until the register logic is out of reset), the revisions eco1 and eco2
+changed on E6, and eco3, which contains eco2 and is made in metal only on
+eco2's layout. **This tree is not signed off as a release in one run.** The
+release run S13, `make signoff` of commit `918cd49`, built all four layouts
+and gave SIGNOFF FAIL for `sre` on `record` alone: the synthesis of the
+changed RTL, sign-off's reference netlist, has 97,054 cells against the
+99,402 recorded for R5's. The run was stopped there, since the revisions'
+rows held the old syntheses too. After the `synth_cells` rows were written again (commit `c032805`),
+the revisions were signed off one after another on S13's build (S13b), and
+`sre`'s verdict in S13 stands with that one failed item
+(`runs/signoff.rst`):
 
-S12 was `make signoff` from a clean checkout of commit `e53cc67`, with the
-lock beside it and an empty build folder (started 19:24 UTC, 2026-12-24,
-alone on the machine, sign-off at 8 jobs, 2 hours 44 minutes in all, 33 steps passed and 0 failed). Its
-DEF files of R5, eco1 and eco2 equal those of S10 byte for byte, and eco3's
-equals that of the run that wrote its record rows (`runs/signoff.rst`):
+| name | run | verdict | checks | minutes | own checks after it |
+| --- | --- | --- | --- | --- | --- |
+| `sre` | S13 | SIGNOFF FAIL | 30 passed, `record` 17 of 18 (`synth_cells` 97,054 against the 99,402 of R5's netlist), frozen 5 of 5, goals 3 of 3 (eco_size 4), faults 8 of 8; antenna, rebuilt, levels not applicable | 39 | floorplan, route (with the listed skew miss), scan shift, reset: 4 of 4; the equivalence ended with no answer after 2,329 s |
+| `sre_eco1` | S13b | **SIGNOFF PASS** | 31 passed, frozen 5 of 5, goals 3 of 3, record 18 of 18; antenna, rebuilt, levels not applicable | 33 | route, scan shift, reset; the equivalence ended with no answer after 2,369 s beside a sign-off run |
+| `sre_eco2` | S13b | **SIGNOFF PASS** | 31 passed, frozen 6 of 6, goals 3 of 3, record 18 of 18; antenna, rebuilt, levels not applicable | 35 | route, scan shift, reset |
+| `sre_eco3` | S13b | **SIGNOFF PASS** | 31 passed, frozen 10 of 10, goals 3 of 3 (eco_size 0), record 18 of 18; antenna, rebuilt, levels not applicable | 35 | route, scan shift, reset |
 
-| name | verdict | checks | minutes | own checks after it |
-| --- | --- | --- | --- | --- |
-| `sre` | **SIGNOFF PASS** | 30 passed, lock 2 of 2, record 17 of 17, faults 8 of 8; frozen, antenna, rebuilt, levels not applicable | 35 | floorplan, route, scan shift (16 chains), four-state reset, equivalence, views, views' read-back: 7 of 7 |
-| `sre_eco1` | **SIGNOFF PASS** | 31 passed, frozen 5 of 5, goals 3 of 3, record 18 of 18; antenna, rebuilt, levels not applicable | 37 | route, scan shift, reset, equivalence with the patched RTL, views, read-back: 6 of 6 |
-| `sre_eco2` | **SIGNOFF PASS** | 31 passed, frozen 6 of 6, goals 3 of 3, record 18 of 18, electrical 13 of 13; antenna, rebuilt, levels not applicable | 38 | route, scan shift (chain 15 at 579 flops), reset, equivalence with the patched RTL, views, read-back: 6 of 6 |
-| `sre_eco3` | **SIGNOFF PASS** | 31 passed, frozen 10 of 10, goals 3 of 3 (eco_size 0), record 18 of 18; antenna, rebuilt, levels not applicable | 40 | route, scan shift, reset, equivalence with the RTL of both patches, views, read-back: 6 of 6 |
+Release 1.2 (below) was signed off on commit `e53cc67`, before the change of
+the base, and no longer describes this tree.
 
 ### Targets against measured
 
-Every figure is from S12 unless the run column names another source. R5 is the base layout, E3 and E4
-the revisions' layouts on it, and E5 eco3's layout on E4 (`runs/README.rst`).
+Every figure is from S13 (`sre`) and S13b (the revisions) unless the run
+column names another source. E6 is the base layout, E7 and E8 the revisions'
+layouts on it, and E9 eco3's layout on E8 (`runs/README.rst`).
 
 | target | specification | sre | sre_eco1 | sre_eco2 | sre_eco3 | run |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -52,28 +58,27 @@ the revisions' layouts on it, and E5 eco3's layout on E4 (`runs/README.rst`).
 | contended map banks, 8 passes | at most 3,072 cycles each | 2,717 | | | | `tb/README.rst` |
 | coverage, lines and branches | 90% each | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | |
 | mutants, all and control | 85% of 30, 70% of 20 | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | |
-| testbench, 12 runs together | guide 40 s, aim 25 s | 10.5 s | 9.8 s | 11.8 s | 12.0 s | `rtl_simulation_s` |
-| slowest gate-level run | at most 5 minutes; the check stops a run at 20 | 46.5 s | 57.9 s | 54.0 s | 49.8 s | `gatesim` logs |
-| size | about 80,000 cells | 99,402 after synthesis | 99,652 (resynthesized RTL) | 96,763 (resynthesized RTL) | 99,531 (resynthesized RTL) | |
-| change after freeze | cells added plus moved at most 300 | | 200 added, 0 moved, 0 resized; 506 nets rerouted | 3 added, 0 moved, 0 resized; 42 nets rerouted | in metal only on eco2: 0 added, 0 moved, 0 resized; 43 nets rerouted; 17 spare gates | `frozen`, `goals` |
-| frozen layout | unchanged | | clock tree, ports, pins, pin order, outline: 0 changes | the same, 0 changes beyond the 2 new flops that the configuration lists | base layers (cells, fill, taps), clock tree, ports, pins, pin order, outline, and V7, M8, V8, M9 against eco2: 0 changes | `frozen` |
+| testbench, 12 runs together | guide 40 s, aim 25 s | 13.8 s | 7.3 s | 9.0 s | 9.4 s | `rtl_simulation_s` |
+| slowest gate-level run | at most 5 minutes; the check stops a run at 20 | 54.9 s | 45.8 s | 47.7 s | 44.8 s | `gatesim` logs |
+| size | about 80,000 cells | 97,054 after synthesis of the RTL; 113,296 placed | 97,074 (resynthesized RTL) | 97,706 (resynthesized RTL) | 97,002 (resynthesized RTL) | |
+| change after freeze | cells added plus moved at most 300 | on R5: 4 added, 0 moved, 0 resized; 10 nets rerouted | 200 added, 0 moved, 0 resized; 506 nets rerouted | 3 added, 0 moved, 0 resized; 42 nets rerouted | in metal only on eco2: 0 added, 0 moved, 0 resized; 43 nets rerouted | `frozen`, `goals` |
+| frozen layout | unchanged | clock tree, ports, pins, pin order, outline of R5: 0 changes | clock tree, ports, pins, pin order, outline: 0 changes | the same, 0 changes beyond the 2 new flops that the configuration lists | base layers (cells, fill, taps), clock tree, ports, pins, pin order, outline, and V7, M8, V8, M9 against eco2: 0 changes | `frozen` |
 | outline | 1.5:1 from 56% utilization, at most 53,012 um2 | die 282.096 x 187.92 um, 53,011 um2 | same | same | same | |
-| core clock, setup at SS, func and shift | 813.8 ps | +16.6 ps, +511.8 ps | +16.6 ps, +511.8 ps | +16.6 ps, +511.8 ps | +16.6 ps, +511.8 ps | |
+| core clock, setup at SS, func and shift | 813.8 ps | +16.6 ps, +511.8 ps | +16.6 ps, +511.8 ps | +16.6 ps, +511.8 ps | +16.6 ps, +511.7 ps | |
 | hold at SS and FF, both modes | 8 ps uncertainty | +21.9 ps, +5.7 ps | +21.9 ps, +5.8 ps | +21.9 ps, +5.7 ps | +21.9 ps, +5.7 ps | |
-| MAC port paths through the length clamp, setup at SS | 50% of the period | | | +65.1 ps (`mac_req_valid`), +152.6 ps (`mac_req_length`) | +48.6 ps, +74.9 ps | E4, E5 flow timing (`runs/eco3.rst`) |
-| clk_core latency and skew, sign-off's registers | at most 380 ps, 60 ps | 262.6 ps, 41.0 ps | 262.8 ps, 41.1 ps | 262.6 ps, 41.0 ps | 262.6 ps, 40.9 ps | |
-| port skew of clk_core, port registers | at most 40.69 ps (5% of the period) | 27.1 ps | 27.0 ps | 27.1 ps | 27.1 ps | |
-| clk_core insertion and skew over registers, own measure | at most 380 ps, 60 ps | 294.6 ps SS, 193.5 ps FF; 43.8 ps, 33.1 ps | same within 0.2 ps | same within 0.1 ps | same within 0.4 ps | R5, E3, E4, E5 |
+| clk_core latency and skew, sign-off's registers | at most 380 ps, 60 ps | 262.6 ps, 41.0 ps | 262.8 ps, 41.1 ps | 262.6 ps, 41.0 ps | 262.5 ps, 41.2 ps | |
+| port skew of clk_core, port registers | at most 40.69 ps (5% of the period) | 27.1 ps | 27.0 ps | 27.1 ps | 27.2 ps | |
+| clk_core insertion and skew over every sink, own measure | at most 380 ps, 60 ps | 294.6 ps SS, 193.5 ps FF; **74.4 ps SS (miss, `signoff/pending`)**, 45.9 ps FF | 294.8 ps SS; 74.4 ps, 45.9 ps | 294.6 ps SS; 74.4 ps, 45.9 ps | 294.6 ps SS; 74.4 ps, 45.9 ps | flow's `final_clock.rpt`, route check |
 | port buffers, own measure | within 5 um of the pin; input at most 2 fF | 4.06 um (`dmd_ctrl_data[4]`); 1.33 fF (`scan_en`) | same | same | same | route check |
-| hand-off views against the flat block | within 5 ps | 0 ports beyond; -0.89 to +0.56 ps | 0 ports beyond | 0 ports beyond | 0 ports beyond | `make views-check` |
+| hand-off views against the flat block | within 5 ps | not run on E6 | | | | S12 on R5 and its revisions: 0 ports beyond |
 | map merge margin, first change | at least 60 ps (design review) | 70.8 to 94.9 ps by bank (flow's timer) | 70.5 to 104.4 ps by bank (flow's timer) | | | R5, E3 (`runs/ports.rst`) |
 | SLVT share | at most 25% of cells | 5.1% | 5.1% | 5.1% | 5.1% | route check |
 | static IR drop, worst rail | at most 2.5% per rail | 2.13% (14.9 mV, VSS), estimate | 2.13% | 2.13% | 2.13% | |
 | power, workload | estimate | 203.9 mW, 171.3 mW in memories | 203.9 mW | 203.9 mW | 203.9 mW | |
-| DRC | no class beyond a stock block's | 0 beyond stock, on 111 of 551 windows | same | same | same | |
+| DRC | no class beyond a stock block's | 0 beyond stock | same | same | same | |
 | LVS | clean | clean; metal and vias traced to the cells' pins, no deck in the kit | same | same | same | |
-| router violations | none | 0 | 0 | 0 | 0 | route check |
-| equivalence with the RTL | proved | proved; `rtl` 0 differences in 64 random runs | proved against the patched RTL | proved against the patched RTL | proved against the RTL with both patches | `make equiv`, `make eco1-equiv`, `make eco2-equiv`, `make eco3-equiv` |
+| router violations, unrouted nets, wiring faults | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | route check |
+| equivalence with the RTL | proved | layout netlist to synthesis: sign-off's `equiv`, 21,756 of 21,756 registers; synthesis to RTL: eqcheck | the same, 21,756 registers | the same | the same, 21,758 registers | eqcheck gives no verdict on the layout netlists (Open) | `make equiv`, `make eco1-equiv` to `make eco3-equiv` |
 | scan chains | 16, shift through every chain | 16 of 16 | 16 of 16 | 16 of 16, chain 15 at 579 flops | 16 of 16, chain 15 at 579 flops | own checks |
 | outputs after reset from unknown state | none unknown | every output known | every output known | every output known | every output known | own checks |
 
@@ -82,7 +87,7 @@ Power and IR drop are estimates, since the memories' power is the specified
 the SLVT share come from the flow's final reports (`final_clock.rpt`,
 `final_vt.rpt`) of each layout.
 
-### Release 1.2
+### Release 1.2 (before the change of the base)
 
 - Commit built by the release run: `e53cc67` (S12, 2026-12-24). The commits
   after it change documents only. The record rows of `sre_eco3` were written
@@ -218,6 +223,22 @@ from a report, a review or a failing test. The outline is the 1.5:1 die that
 
 ### Closed
 
+- AHB transfers in the first two fabric cycles after a fabric reset: the
+  register slave keeps their address phase and holds the data phase until
+  the logic is out of reset, with `ahb_hreadyout` high throughout the reset
+  (`doc/interface.rst`, Resets). The testbench's `resets` runs drive
+  back-to-back transfers at the first and second edges after 7 releases
+  each, on every revision, and fail on the register block before the change
+  (`tb/README.rst`). The change is a stage on R5's routed database
+  (`flow/ahb_reset.tcl`, layout E6), so eco1, eco2 and eco3 take it from
+  their start and their stages run unchanged (`runs/ahb_reset.rst`).
+- The route, final and change stages write a wiring report (unrouted nets and
+  the layout tool's wiring faults), which the route check requires at zero;
+  the test command runs the route check on every revision's layout as well.
+  The check was seen to fail on a layout with a net's wire removed and a cell
+  moved.
+- The clock report and the route check hold `clk_core`'s skew over every
+  sink, memories included.
 - Specification of ports, registers and pass rules (`doc/interface.rst`),
   the plan (`doc/plan.rst`) and the review tables (`doc/design_review.rst`,
   with the five faults of the release 1.1 review).
@@ -257,12 +278,36 @@ from a report, a review or a failing test. The outline is the 1.5:1 die that
   `--release`, followed by its own checks, the views and their read-back
   included; `make check` also applies the three changes, proves them and
   runs `lock`, `design` and `bench` on the revisions' configurations.
-  `.ci/run` in a clean clone of commit `e53cc67` (the release commit) with
-  an empty build folder and an empty home folder passed all 20 steps in 25
-  minutes, eco3's stage, bench and equivalence among them.
+  `.ci/run` in a clean clone of commit `0f42257` with an empty build folder
+  and an empty home folder passed its first 10 steps (model, function
+  sign-off, flow, early sign-off, synthesis equivalence, floorplan, route,
+  route check, scan shift, reset) in 20 minutes and was stopped at the base's
+  equivalence to free the machine for S13. The revisions' benches, stages
+  and route checks passed on S13's build, and so did the new equivalence
+  steps on one layout and one revision's synthesis (Open).
 
 ### Open
 
+- `clk_core`'s skew over every sink is 74.4 ps at SS against the 60 ps limit
+  (45.9 ps at FF), because the memories are clocked up to 30.6 ps before the
+  earliest register. It is listed in `signoff/pending` as the route check's
+  own item `route/clock/slow`. One tree level less of memory lead gave 68.2
+  ps, since history banks 0 and 1 then fall after the latest register
+  (`runs/ahb_reset.rst`).
+- Sign-off's crossing check takes the fabric reset's crossing as scheme
+  `other`, with its reason, and does not verify it: the synchronizer's first
+  stage also holds off AHB data phases that start while the logic is in
+  reset, which its reset scheme does not allow.
+- eqcheck gives no verdict on the layout netlists of this tree. Without a
+  named reset it found no relation between the registers of the changed base
+  netlist and the RTL's (the AHB slave's address-phase registers have no
+  reset), and with both resets held it gave none within 2,400 to 5,400 s
+  (`runs/ahb_reset.rst`). The test command and `make signoff` therefore prove
+  each layout netlist with sign-off's `equiv` check, register by register
+  against the synthesis of its RTL, and prove that synthesis equal to the
+  RTL with eqcheck (`make equiv`, about a minute). `make eco1-equiv` to
+  `make eco3-equiv` and `make equiv NETLIST=...` on a layout netlist are left
+  in the tree and give no verdict.
 - The IR margin is 0.37 points (2.13% against 2.5%), worst at map bank 5's
   register file.
 - History banks 0 and 1 are clocked up to 17 ps after the register mean in
