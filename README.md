@@ -284,7 +284,8 @@ from a report, a review or a failing test. The outline is the 1.5:1 die that
   route check, scan shift, reset) in 20 minutes and was stopped at the base's
   equivalence to free the machine for S13. The revisions' benches, stages
   and route checks passed on S13's build, and so did the new equivalence
-  steps on one layout and one revision's synthesis (Open).
+  steps on the base's and eco3's layouts and eco1's and eco3's syntheses
+  (Open).
 
 ### Open
 
