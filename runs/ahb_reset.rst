@@ -96,18 +96,17 @@ Checks that had to follow
   ``other`` with its reason, and is printed as not verified. The stage reaches
   the output only with the valid flag, which a transfer after the master's own
   reset sets.
-- The equivalence of E6's netlist with the RTL ended open after 847 s (``no
-  relation between the registers was found; name the reset``). With both
-  resets held for the first four ticks (``tools/eqcheck.yaml``) no run has
+- The equivalence of E6's netlist with the RTL ended open after 847 s, with
+  no register paired and a request for a named reset. With both resets held
+  for the first four ticks (the checker's settings in ``tools/``) no run has
   given a verdict either: a trial was still searching when its own time-out
   ended it at 1,440 s, and runs beside sign-off runs ended with no answer
   after about 2,350 s of a 3,600 s budget. Four proofs side by side with a
-  5,400 s budget were still searching after 2,700 s. Mode ``reset`` with
-  coupled unset registers, hints from the frozen synthesis, and unset
-  registers chosen after the reset gave no answer either. Sign-off's own
+  5,400 s budget were still searching after 2,700 s. Three other settings
+  of the checker (``tools/README.rst``) gave no answer either. Sign-off's own
   ``equiv`` check, which pairs the registers by name, proves the base's
   layout netlist against the synthesis of its RTL in 62 s (21,756 of 21,756
-  registers), and eqcheck proves that synthesis against the RTL in under a
+  registers), and the equivalence checker proves that synthesis against the RTL in under a
   minute. The test command and ``make signoff`` now take that pair of
   proofs for each layout.
 

@@ -886,8 +886,8 @@ listed skew miss, scan shift, reset). The run was then stopped: the revisions'
 rows of ``synth_cells`` held the old syntheses as well, eco1's and eco3's
 more than 2% off.
 The equivalence of the base's final netlist, left running beside the next
-runs, ended with no answer after 2,329 s (``the search for a relation used up
-its share``). No run of that proof has given a verdict
+runs, ended with no answer after 2,329 s, its search budget spent
+(``tools/README.rst``). No run of that proof has given a verdict
 (``ahb_reset.rst``). The rows were written again by ``--only size --record`` runs on
 S13's build (commit ``c032805``).
 

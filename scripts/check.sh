@@ -42,8 +42,9 @@ for eco in eco1 eco2 eco3; do
 done
 
 # each layout's netlist: sign-off's equivalence check proves it register by register against the synthesis of its
-# RTL, and eqcheck proves that synthesis equal to the RTL (the base's above). eqcheck gave no verdict on the layout
-# netlists of the base change within 5,400 s, since its search for a register relation does not pair by name.
+# RTL, and the equivalence checker proves that synthesis equal to the RTL (the base's above). The checker gave no
+# verdict on the layout netlists of the base change within 5,400 s, since its search for a register relation does
+# not pair by name.
 for name in sre sre_eco1 sre_eco2 sre_eco3; do
   step "$name-layout-equiv" signoff run "signoff/$name.toml" --only equiv -j 4 --out "build/signoff/equiv-$name"
 done

@@ -25,31 +25,25 @@ frozen at `93de747` with one change made on its routed database after the
 freeze (AHB transfers in the first two fabric cycles after a fabric reset
 wait until the register logic is out of reset), the revisions eco1 and eco2
 changed on E6, and eco3, which contains eco2 and is made in metal only on
-eco2's layout. **This tree is not signed off as a release in one run.** The
-release run S13, `make signoff` of commit `918cd49`, built all four layouts
-and gave SIGNOFF FAIL for `sre` on `record` alone: the synthesis of the
-changed RTL, sign-off's reference netlist, has 97,054 cells against the
-99,402 recorded for R5's. The run was stopped there, since the revisions'
-rows held the old syntheses too. After the `synth_cells` rows were written again (commit `c032805`),
-the revisions were signed off one after another on S13's build (S13b), and
-`sre`'s verdict in S13 stands with that one failed item
-(`runs/signoff.rst`):
+eco2's layout. **Release 1.3 is signed off.** The release run S14,
+`make signoff` of commit `32af221` in a fresh clone with an empty build
+folder and nothing else on the machine, built the four layouts and gave
+SIGNOFF PASS with `--release` for each name, and every own check after them
+passed: 33 steps passed and 0 failed, in 2 hours 19 minutes
+(`runs/signoff.rst`). The one target missed is `clk_core`'s skew over every
+sink at SS, an own check's item listed in `signoff/pending` (Open).
 
-| name | run | verdict | checks | minutes | own checks after it |
-| --- | --- | --- | --- | --- | --- |
-| `sre` | S13 | SIGNOFF FAIL | 30 passed, `record` 17 of 18 (`synth_cells` 97,054 against the 99,402 of R5's netlist), frozen 5 of 5, goals 3 of 3 (eco_size 4), faults 8 of 8; antenna, rebuilt, levels not applicable | 39 | floorplan, route (with the listed skew miss), scan shift, reset: 4 of 4; the equivalence ended with no answer after 2,329 s |
-| `sre_eco1` | S13b | **SIGNOFF PASS** | 31 passed, frozen 5 of 5, goals 3 of 3, record 18 of 18; antenna, rebuilt, levels not applicable | 33 | route, scan shift, reset; the equivalence ended with no answer after 2,369 s beside a sign-off run |
-| `sre_eco2` | S13b | **SIGNOFF PASS** | 31 passed, frozen 6 of 6, goals 3 of 3, record 18 of 18; antenna, rebuilt, levels not applicable | 35 | route, scan shift, reset |
-| `sre_eco3` | S13b | **SIGNOFF PASS** | 31 passed, frozen 10 of 10, goals 3 of 3 (eco_size 0), record 18 of 18; antenna, rebuilt, levels not applicable | 35 | route, scan shift, reset |
-
-Release 1.2 (below) was signed off on commit `e53cc67`, before the change of
-the base, and no longer describes this tree.
+| name | verdict | checks | minutes | own checks after it |
+| --- | --- | --- | --- | --- |
+| `sre` | **SIGNOFF PASS** | 31 passed, record 18 of 18, frozen 5 of 5 against R5, goals 3 of 3 (eco_size 4), faults 8 of 8; antenna, rebuilt, levels not applicable | 33 | floorplan, route (with the listed skew miss), scan shift, reset, synthesis equivalence, views, views read-back: 7 of 7 |
+| `sre_eco1` | **SIGNOFF PASS** | 31 passed, record 18 of 18, frozen 5 of 5, goals 3 of 3, faults 7 of 7; antenna, rebuilt, levels not applicable | 31 | route (with the listed skew miss), scan shift, reset, synthesis equivalence, views, views read-back: 6 of 6 |
+| `sre_eco2` | **SIGNOFF PASS** | 31 passed, record 18 of 18, frozen 6 of 6, goals 3 of 3, faults 8 of 8; antenna, rebuilt, levels not applicable | 31 | the same 6 of 6 |
+| `sre_eco3` | **SIGNOFF PASS** | 31 passed, record 18 of 18, frozen 10 of 10, goals 3 of 3 (eco_size 0), faults 8 of 8; antenna, rebuilt, levels not applicable | 31 | the same 6 of 6 |
 
 ### Targets against measured
 
-Every figure is from S13 (`sre`) and S13b (the revisions) unless the run
-column names another source. E6 is the base layout, E7 and E8 the revisions'
-layouts on it, and E9 eco3's layout on E8 (`runs/README.rst`).
+Every figure is from S14 unless the run column names another source. E6
+is the base layout, E7 and E8 the revisions' layouts on it, and E9 eco3's layout on E8 (`runs/README.rst`).
 
 | target | specification | sre | sre_eco1 | sre_eco2 | sre_eco3 | run |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -58,8 +52,8 @@ layouts on it, and E9 eco3's layout on E8 (`runs/README.rst`).
 | contended map banks, 8 passes | at most 3,072 cycles each | 2,717 | | | | `tb/README.rst` |
 | coverage, lines and branches | 90% each | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% | |
 | mutants, all and control | 85% of 30, 70% of 20 | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | |
-| testbench, 12 runs together | guide 40 s, aim 25 s | 13.8 s | 7.3 s | 9.0 s | 9.4 s | `rtl_simulation_s` |
-| slowest gate-level run | at most 5 minutes; the check stops a run at 20 | 54.9 s | 45.8 s | 47.7 s | 44.8 s | `gatesim` logs |
+| testbench, 12 runs together | guide 40 s, aim 25 s | 7.6 s | 6.9 s | 8.8 s | 10.1 s | `rtl_simulation_s` |
+| slowest gate-level run | at most 5 minutes; the check stops a run at 20 | 50.6 s | 46.0 s | 44.6 s | 46.1 s | `gatesim` logs |
 | size | about 80,000 cells | 97,054 after synthesis of the RTL; 113,296 placed | 97,074 (resynthesized RTL) | 97,706 (resynthesized RTL) | 97,002 (resynthesized RTL) | |
 | change after freeze | cells added plus moved at most 300 | on R5: 4 added, 0 moved, 0 resized; 10 nets rerouted | 200 added, 0 moved, 0 resized; 506 nets rerouted | 3 added, 0 moved, 0 resized; 42 nets rerouted | in metal only on eco2: 0 added, 0 moved, 0 resized; 43 nets rerouted | `frozen`, `goals` |
 | frozen layout | unchanged | clock tree, ports, pins, pin order, outline of R5: 0 changes | clock tree, ports, pins, pin order, outline: 0 changes | the same, 0 changes beyond the 2 new flops that the configuration lists | base layers (cells, fill, taps), clock tree, ports, pins, pin order, outline, and V7, M8, V8, M9 against eco2: 0 changes | `frozen` |
@@ -70,7 +64,7 @@ layouts on it, and E9 eco3's layout on E8 (`runs/README.rst`).
 | port skew of clk_core, port registers | at most 40.69 ps (5% of the period) | 27.1 ps | 27.0 ps | 27.1 ps | 27.2 ps | |
 | clk_core insertion and skew over every sink, own measure | at most 380 ps, 60 ps | 294.6 ps SS, 193.5 ps FF; **74.4 ps SS (miss, `signoff/pending`)**, 45.9 ps FF | 294.8 ps SS; 74.4 ps, 45.9 ps | 294.6 ps SS; 74.4 ps, 45.9 ps | 294.6 ps SS; 74.4 ps, 45.9 ps | flow's `final_clock.rpt`, route check |
 | port buffers, own measure | within 5 um of the pin; input at most 2 fF | 4.06 um (`dmd_ctrl_data[4]`); 1.33 fF (`scan_en`) | same | same | same | route check |
-| hand-off views against the flat block | within 5 ps | not run on E6 | | | | S12 on R5 and its revisions: 0 ports beyond |
+| hand-off views against the flat block | within 5 ps | 0 ports beyond; -1.13 to +0.56 ps at SS, -0.34 to +0.17 ps at FF | 0 ports beyond, the same range | 0 ports beyond, -1.12 to +0.56 ps and -0.33 to +0.17 ps | 0 ports beyond, the same range as the base | `make views-check` |
 | map merge margin, first change | at least 60 ps (design review) | 70.8 to 94.9 ps by bank (flow's timer) | 70.5 to 104.4 ps by bank (flow's timer) | | | R5, E3 (`runs/ports.rst`) |
 | SLVT share | at most 25% of cells | 5.1% | 5.1% | 5.1% | 5.1% | route check |
 | static IR drop, worst rail | at most 2.5% per rail | 2.13% (14.9 mV, VSS), estimate | 2.13% | 2.13% | 2.13% | |
@@ -78,7 +72,7 @@ layouts on it, and E9 eco3's layout on E8 (`runs/README.rst`).
 | DRC | no class beyond a stock block's | 0 beyond stock | same | same | same | |
 | LVS | clean | clean; metal and vias traced to the cells' pins, no deck in the kit | same | same | same | |
 | router violations, unrouted nets, wiring faults | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | route check |
-| equivalence with the RTL | proved | layout netlist to synthesis: sign-off's `equiv`, 21,756 of 21,756 registers; synthesis to RTL: eqcheck | the same, 21,756 registers | the same | the same, 21,758 registers | eqcheck gives no verdict on the layout netlists (Open) | `make equiv`, `make eco1-equiv` to `make eco3-equiv` |
+| equivalence with the RTL | proved | layout netlist to synthesis: sign-off's `equiv`, 21,756 of 21,756 registers; synthesis to RTL: the equivalence checker | the same, 21,756 registers | the same, 21,758 registers | the same, 21,758 registers | sign-off's `equiv`, `make equiv`; the checker gives no verdict on the layout netlists (Open) |
 | scan chains | 16, shift through every chain | 16 of 16 | 16 of 16 | 16 of 16, chain 15 at 579 flops | 16 of 16, chain 15 at 579 flops | own checks |
 | outputs after reset from unknown state | none unknown | every output known | every output known | every output known | every output known | own checks |
 
@@ -299,14 +293,14 @@ from a report, a review or a failing test. The outline is the 1.5:1 die that
   `other`, with its reason, and does not verify it: the synchronizer's first
   stage also holds off AHB data phases that start while the logic is in
   reset, which its reset scheme does not allow.
-- eqcheck gives no verdict on the layout netlists of this tree. Without a
-  named reset it found no relation between the registers of the changed base
-  netlist and the RTL's (the AHB slave's address-phase registers have no
-  reset), and with both resets held it gave none within 2,400 to 5,400 s
-  (`runs/ahb_reset.rst`). The test command and `make signoff` therefore prove
+- The equivalence checker gives no verdict on the layout netlists of this
+  tree. Without a named reset it paired none of the registers of the changed
+  base netlist with the RTL's (the AHB slave's address-phase registers have
+  no reset), and with both resets held it gave none within 2,400 to 5,400 s
+  (`runs/ahb_reset.rst`, `tools/README.rst`). The test command and `make signoff` therefore prove
   each layout netlist with sign-off's `equiv` check, register by register
   against the synthesis of its RTL, and prove that synthesis equal to the
-  RTL with eqcheck (`make equiv`, about a minute). `make eco1-equiv` to
+  RTL with the equivalence checker (`make equiv`, about a minute). `make eco1-equiv` to
   `make eco3-equiv` and `make equiv NETLIST=...` on a layout netlist are left
   in the tree and give no verdict.
 - The IR margin is 0.37 points (2.13% against 2.5%), worst at map bank 5's
