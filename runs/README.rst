@@ -222,7 +222,7 @@ none. Routed runs report the flow's own slack on extracted parasitics.
      - 
      - 0
      - 31,447
-     - ``ahb_reset.rst``
+     - ``ahb_reset.rst``, ``signoff.rst`` (S14)
    * - E7
      - change eco1 on E6, routed, GDS
      - 4
@@ -232,7 +232,7 @@ none. Routed runs report the flow's own slack on extracted parasitics.
      - 
      - 0
      - 31,469
-     - ``eco1.rst``, ``signoff.rst`` (S13b)
+     - ``eco1.rst``, ``signoff.rst`` (S13b, S14)
    * - E8
      - change eco2 on E6, routed, GDS
      - 4
@@ -242,7 +242,7 @@ none. Routed runs report the flow's own slack on extracted parasitics.
      - 
      - 0
      - 31,447
-     - ``eco2.rst``, ``signoff.rst`` (S13b)
+     - ``eco2.rst``, ``signoff.rst`` (S13b, S14)
    * - E9
      - change eco3 on E8, metal only, routed, GDS
      - 4
@@ -252,7 +252,7 @@ none. Routed runs report the flow's own slack on extracted parasitics.
      - 
      - 0
      - 31,447
-     - ``eco3.rst``, ``signoff.rst`` (S13b)
+     - ``eco3.rst``, ``signoff.rst`` (S13b, S14)
 
 The cell area is that of the standard cells and memories that placement
 reports (design area). E1 and E2 are the scripted stages of the two
@@ -265,8 +265,9 @@ Pictures
 --------
 
 Both pictures of the routed layout are drawn by ``flow/routed_image.py`` from
-the base layout R5, the ``build/sre/final.def`` that the flow of commit
-``93de747`` wrote. ``make final`` draws them as ``routed_units.png`` and
+the base layout E6, the ``build/sre/final.def`` that ``make final`` of commit
+``32af221`` wrote in the release run S14 (R5 with the four cells of the
+change after the freeze). ``make final`` draws them as ``routed_units.png`` and
 ``routing.png`` in the build folder, and the committed copies are
 ``doc/images/routed.png`` and ``images/routing.png``.
 
@@ -280,7 +281,7 @@ drives, through other such cells, or else that of most of its drivers.
 and cell obstructions and under supply wires are not counted. On R3 the wire
 lengths per layer agreed with the router's report to within 1 um.
 
-.. list-table:: Signal wiring of R5 (``build/sre/logs/routing.log``)
+.. list-table:: Signal wiring of R5 (``build/sre/logs/routing.log``), the same for E6 in S14 at this rounding
    :header-rows: 1
 
    * - layer

@@ -913,3 +913,57 @@ left the two survivors that ``tb/README.rst`` shows equivalent at the ports
 and the four-state reset passed on all three layouts. The own equivalence
 proofs of eco1 and eco2, started beside the sign-off runs, ended with no
 answer (eco1 after 2,369 s) or were stopped.
+
+Release run S14: release 1.3
+----------------------------
+
+S14 is ``make signoff`` in a fresh clone of commit ``32af221`` with an empty
+build folder, started at 16:16 UTC on 2026-12-25 with nothing else on the
+machine, at 8 jobs for each sign-off run. It built the frozen layout and the
+base change (292 s), eco1 (69 s), eco2 (72 s) and eco3 (84 s). Their DEF
+files equal S13's: frozen ``d0e9f475f7a4`` (R5), base E6 ``de73af64237c``,
+eco1 ``a32524da9aa2``, eco2 ``ffaa32bae46d`` and eco3 ``e49a3a0e38c6``
+(first 12 digits of SHA-256)::
+
+   SIGNOFF PASS sre: 31 passed; not applicable: antenna, rebuilt, levels            1,987 s
+   SIGNOFF PASS sre_eco1: 31 passed; not applicable: antenna, rebuilt, levels       1,846 s
+   SIGNOFF PASS sre_eco2: 31 passed; not applicable: antenna, rebuilt, levels       1,848 s
+   SIGNOFF PASS sre_eco3: 31 passed; not applicable: antenna, rebuilt, levels       1,878 s
+
+Each ``report.json`` gives ``release`` true and no check left unrun.
+``record`` passed 18 of 18 on each name; ``frozen`` 5, 5, 6 and 10 of its
+items; ``faults`` 8, 7, 8 and 8. ``equiv`` proved 21,756 of 21,756
+registers of the base's and eco1's layout netlists equal to their syntheses
+(21,758 on eco2's and eco3's), and ``crossings`` printed ``other/rst_fabric_n`` as listed and not
+verified. The run's script counted 33 steps passed and 0 failed, in
+2 hours 19 minutes (16:16 to 18:35 UTC). The own checks after each sign-off run:
+
+- the floorplan check on the frozen placement (base only);
+- the route check with the wiring report (0 unrouted nets, 0 wiring faults
+  on every layout) and the listed miss ``route/clock/slow`` (74.4 ps over
+  21,197 sinks at SS; 45.9 ps at FF);
+- the scan shift through all 16 chains and the four-state reset;
+- the synthesis of each revision's RTL proved equal to that RTL by the
+  equivalence checker (17 to 21 s);
+- the views and their read-back: 0 ports beyond 5 ps on every layout, the
+  views' slack less the flat one from -1.13 ps (``ahb_hreadyout``, setup)
+  to +0.56 ps.
+
+Figures, base / eco1 / eco2 / eco3:
+
+- setup, func: SS +16.6 ps on each; FF +206.6 / +207.0 / +206.7 / +200.6 ps;
+- shift: +511.8 ps (SS);
+- hold, both modes: SS +21.9 ps, FF +5.7 / +5.8 / +5.7 / +5.7 ps;
+- clk_core at sign-off's registers: latency 262.6 / 262.8 / 262.6 / 262.5 ps,
+  skew 41.0 / 41.1 / 41.0 / 41.2 ps; port skew 27.1 / 27.0 / 27.1 / 27.2 ps;
+- IR drop 2.13%, power 203.94 mW on each;
+- mutants 96.7% and 95.0%, coverage 99.4% and 98.7% on each;
+- the bench's 12 runs 7.6 / 6.9 / 8.8 / 10.1 s by sign-off's measure, and
+  the slowest gate-level run 50.6 / 46.0 / 44.6 / 46.1 s of wall time;
+- reference synthesis 97,054 / 97,074 / 97,706 / 97,002 cells; placed cells
+  113,296 / 113,496 / 113,299 / 113,299.
+
+The figures equal S13's and S13b's within 0.4 ps of slack and clock, apart
+from the bench's run times. Coverage on eco3 is 99.37% and 98.72%. The
+mutant check left the same two survivors, which ``tb/README.rst`` shows
+equivalent at the ports.

@@ -500,6 +500,12 @@ ports without a path on either side are those listed above for R4. From
     views less flat, least -0.33 ps at ahb_hwdata[15], most 0.17 ps at ahb_hrdata[25]
     tolerance 5.00 ps: 0 ports beyond it or timed on one side only
 
+On E6 and its revisions (release run S14, ``runs/signoff.rst``) the
+read-back passed on all four layouts with 0 ports beyond 5 ps. The extremes
+of E6 are -1.13 ps at ``ahb_hreadyout`` and +0.56 ps at ``mac_req_subch[3]``
+at SS, and -0.34 ps at ``ahb_haddr[3]`` and +0.17 ps at ``scan_out[15]`` at
+FF; the revisions' ranges are the same within 0.01 ps.
+
 Not checked
 -----------
 

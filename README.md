@@ -8,11 +8,12 @@ until at least 20% of the candidates survive, and returns the best 64. It is
 one flat ASAP7 partition with 24 SRAM macros, clocked at 1228.8 MHz, with
 AHB-Lite registers on a 250 MHz fabric clock.
 
-![routed layout R5, cells by unit](doc/images/routed.png)
+![routed base layout E6, cells by unit](doc/images/routed.png)
 
-The picture is the routed base layout R5 (commit `93de747`), drawn from its
-final DEF by `flow/routed_image.py`: cells coloured by unit, memories with
-their bank names, pins by interface. The reservation table runs along the
+The picture is the routed base layout E6 of the release run S14 (commit
+`32af221`), drawn from its final DEF by `flow/routed_image.py`: cells
+coloured by unit, memories with their bank names, pins by interface. E6 is
+R5 with four cells added by the change after the freeze. The reservation table runs along the
 south edge, the RSSI history along the north edge and the margin map in four
 pairs across the middle, inside the intake; evaluation and the RSSI average
 lie east of the map, and the sorter, threshold unit, sequencer and registers
@@ -81,7 +82,42 @@ Power and IR drop are estimates, since the memories' power is the specified
 the SLVT share come from the flow's final reports (`final_clock.rpt`,
 `final_vt.rpt`) of each layout.
 
-### Release 1.2 (before the change of the base)
+### Release 1.3
+
+- Commit built by the release run: `32af221` (S14, 2026-12-25). The commits
+  after it change documents and comments only.
+- What changed from release 1.2:
+  - AHB transfers in the first two fabric cycles after a fabric reset wait
+    until the register logic is out of reset, with `ahb_hreadyout` high
+    throughout the reset itself (`doc/interface.rst`, Resets). The change is
+    made on R5's routed database (layout E6, Netlist freeze below), and the
+    three revisions are laid out on it.
+  - The route, final and change stages write a wiring report, which the
+    route check requires at zero, and the test command runs the route check
+    on every revision's layout.
+  - `clk_core`'s skew is measured over every sink, memories included, and
+    its miss at SS is listed (Open).
+  - The layout netlists are proved equal to their syntheses by sign-off's
+    `equiv` check, and the syntheses to the RTL by the equivalence checker
+    (Open).
+- GDS of the release: `build/sre/final.gds` and `build/sre_eco1/`,
+  `build/sre_eco2/` and `build/sre_eco3/final.gds`, as `make signoff` writes
+  them (not committed).
+- Run records: `runs/signoff.rst` (S13, S13b, S14), `runs/ahb_reset.rst`,
+  `runs/eco1.rst`, `runs/eco2.rst`, `runs/eco3.rst`, `runs/views.rst`,
+  `runs/ports.rst`.
+- Views: `make views` and `make views-eco1`, `views-eco2`, `views-eco3`
+  write, into each layout's `views/` folder, `sre.gds`, `sre.lef`,
+  `sre_slow.lib` and `sre_fast.lib`, `sre.v`, `sre_slow.spef` and
+  `sre_fast.spef`, `sre_func.sdc` and `sre_shift.sdc`, and
+  `sre_resets_slow.sdc` and `sre_resets_fast.sdc`. None is committed.
+- Integration note: `doc/integration.rst`.
+
+### Release 1.2 (superseded)
+
+Release 1.2 was signed off before the change of the base, and release 1.3
+supersedes it. Its record follows as it was.
+
 
 - Commit built by the release run: `e53cc67` (S12, 2026-12-24). The commits
   after it change documents only. The record rows of `sre_eco3` were written
@@ -253,33 +289,30 @@ from a report, a review or a failing test. The outline is the 1.5:1 die that
   ahead, routing, fill and GDS.
 - Hand-off views of all four revisions, with reset bounds at the model's
   pins for each corner, and their read-back, which passes at 5 ps in every
-  revision (S12, `runs/views.rst`); the integration note (`doc/integration.rst`)
+  revision (S14, `runs/views.rst`); the integration note (`doc/integration.rst`)
   gives the largest input capacitance of each pin row for the top to drive.
 - Revision eco3 in metal only on eco2: specified with its meeting points,
   reviewed (faults M1 to M3), patched on eco2's sources (`eco/eco3`), tested
   from the ports in the existing runs' case files (every pool size written
   and read back, W of 257 to 511 against 256, W = 0), scripted
   (`flow/eco3.tcl`, `make eco3`), proved equal to the RTL with both patches
-  (`make eco3-equiv`), and signed off with `signoff/sre_eco3.toml`, whose
+  (the layout netlist against its synthesis by sign-off's `equiv`, the
+  synthesis against the RTL by the equivalence checker, S14), and signed off with `signoff/sre_eco3.toml`, whose
   frozen table keeps eco2's base layers and the layers V7 to M9.
 - Both functional changes eco1 and eco2: specified (`doc/interface.rst`, Revisions),
   reviewed (`doc/design_review.rst`), patched (`eco/`), tested (each
   revision's testbench passes its 12 runs on the patched RTL and fails on the
   base RTL), scripted on the frozen routed database (`flow/eco1.tcl`,
   `flow/eco2.tcl`, `make eco1`, `make eco2`) within 300 cells added or moved,
-  and proved equal to the patched RTL (`make eco1-equiv`, `make eco2-equiv`).
+  and proved equal to the patched RTL, the layout netlist against its
+  synthesis by sign-off's `equiv` and the synthesis against the RTL by the
+  equivalence checker (S14).
 - `make signoff` builds all four layouts and signs off each with
   `--release`, followed by its own checks, the views and their read-back
   included; `make check` also applies the three changes, proves them and
   runs `lock`, `design` and `bench` on the revisions' configurations.
-  `.ci/run` in a clean clone of commit `0f42257` with an empty build folder
-  and an empty home folder passed its first 10 steps (model, function
-  sign-off, flow, early sign-off, synthesis equivalence, floorplan, route,
-  route check, scan shift, reset) in 20 minutes and was stopped at the base's
-  equivalence to free the machine for S13. The revisions' benches, stages
-  and route checks passed on S13's build, and so did the new equivalence
-  steps on the base's and eco3's layouts and eco1's and eco3's syntheses
-  (Open).
+  `.ci/run`, which runs `make check`, passed on a clean checkout of commit
+  `32af221` in 1,571 s, and `make signoff` of the same commit is S14.
 
 ### Open
 
@@ -336,7 +369,7 @@ from a report, a review or a failing test. The outline is the 1.5:1 die that
 | `make views`, `make views-check` | hand-off views under `build/sre/views/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode) and their read-back; `views-eco1`, `views-eco2`, `views-eco3` and `views-check-eco1` to `views-check-eco3` for the revisions |
 | `make eco1`, `make eco2`, `make eco3` | a functional change on its routed start (the frozen base, or eco2's layout for eco3 in metal only), into `build/sre_eco1/` to `build/sre_eco3/` |
 | `make eco1-bench` to `make eco3-bench` | a revision's lock, design and testbench checks in sign-off, on the patched copy of the design |
-| `make eco1-equiv` to `make eco3-equiv` | a revision's final netlist proved equal to its patched RTL |
+| `make eco1-equiv` to `make eco3-equiv` | the equivalence checker on a revision's final netlist against its patched RTL; it gives no verdict on these layouts (Open) |
 | `make bench-sim` | the testbench runs of the sign-off configuration in the simulator |
 | `make cases` | writes `tests/cases/*.hex` again from the model |
 
