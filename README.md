@@ -325,7 +325,11 @@ from a report, a review or a failing test. The outline is the 1.5:1 die that
 - Sign-off's crossing check takes the fabric reset's crossing as scheme
   `other`, with its reason, and does not verify it: the synchronizer's first
   stage also holds off AHB data phases that start while the logic is in
-  reset, which its reset scheme does not allow.
+  reset, which its reset scheme does not allow. In such a data phase the
+  first stage reaches `ahb_hreadyout` through gates alone
+  (`rtl/sre_regs.sv`), so a first stage that samples the release as it
+  changes can pass a late-settling level to the port; it has the rest of the
+  fabric cycle to settle, and no failure-rate figure was worked out for it.
 - The equivalence checker gives no verdict on the layout netlists of this
   tree. Without a named reset it paired none of the registers of the changed
   base netlist with the RTL's (the AHB slave's address-phase registers have
