@@ -23,8 +23,8 @@ SIGNOFF PASS for the base (``runs/signoff.rst``). Its figures are in
 ``build/signoff/sre/report.json`` of that checkout. The release run S10,
 ``make signoff`` of commit ``6325bc5``, rebuilt the same R5 (its DEF equal
 byte for byte) and gave the same figures for every value cited here. The
-release run S14, ``make signoff`` of commit ``32af221``, signed off the base
-E6 and its revisions; its slack, clock, IR drop and power figures equal S8's
+release run S14, ``make signoff`` of commit ``32af221``, gave SIGNOFF PASS for the
+base E6 and its revisions; its slack, clock, IR drop and power figures equal S8's
 within 0.4 ps and 0.01 mW. Figures marked R4 or S5
 come from the earlier base layout and its sign-off run, where R5 was not
 measured again.

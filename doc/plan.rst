@@ -414,7 +414,7 @@ base revision into ``build/sre``. ``build/sre/synth.v`` is the synthesis of
 ``rtl/`` itself, the reference of the changed netlist in the equivalence
 check. The revisions eco1 and eco2 start from the base revision. From the
 freeze on, a change to the base needs a reason from a report, a review or a
-failing test, and every revision is then rebuilt and signed off again.
+failing test, and every revision is then rebuilt and run through sign-off again.
 
 .. list-table:: Changes to the base after netlist freeze
    :header-rows: 1

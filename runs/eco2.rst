@@ -254,8 +254,8 @@ port measure (farthest buffer 4.06 um, largest input 1.331 fF in S10), and
 ``make views-check-eco2`` passes with no port beyond 5 ps. The flow's final
 timing equals the base's: setup +12.0 ps at SS, hold +7.5 ps at FF.
 
-The release run S9 (``runs/signoff.rst``) signed off the revision with the
-new driver: SIGNOFF PASS with ``--release``, 31 checks passed, ``electrical``
+The release run S9 (``runs/signoff.rst``) gave the revision with the new
+driver SIGNOFF PASS with ``--release``, 31 checks passed, ``electrical``
 13 of 13, ``frozen`` 6 of 6, ``goals`` 3 of 3, and every own check passed.
-The release run S10 of commit ``6325bc5`` signed it off again with the base
+The release run S10 of commit ``6325bc5`` gave it SIGNOFF PASS again with the base
 and eco1 in one ``make signoff``, with the same figures (``runs/signoff.rst``).

@@ -26,13 +26,18 @@ frozen at `93de747` with one change made on its routed database after the
 freeze (AHB transfers in the first two fabric cycles after a fabric reset
 wait until the register logic is out of reset), the revisions eco1 and eco2
 changed on E6, and eco3, which contains eco2 and is made in metal only on
-eco2's layout. **Release 1.3 is signed off.** The release run S14,
-`make signoff` of commit `32af221` in a fresh clone with an empty build
-folder and nothing else on the machine, built the four layouts and gave
-SIGNOFF PASS with `--release` for each name, and every own check after them
-passed: 33 steps passed and 0 failed, in 2 hours 19 minutes
-(`runs/signoff.rst`). The one target missed is `clk_core`'s skew over every
-sink at SS, an own check's item listed in `signoff/pending` (Open).
+eco2's layout. **The design is not signed off at the requirements'
+targets**, because `clk_core`'s skew over every sink is 74.4 ps at SS
+against the 60 ps limit, an own check's item listed in `signoff/pending`
+(Open). The release run S14 of release 1.3, `make signoff` of commit
+`32af221` in a fresh clone with an empty build folder and nothing else on
+the machine, built the four layouts and gave SIGNOFF PASS with `--release`
+for each name, and its own checks after them passed apart from that listed
+item: 33 steps passed and 0 failed, in 2 hours 19 minutes
+(`runs/signoff.rst`). No earlier release is signed off at the targets
+either: releases 1.1 and 1.2 have layout R5, whose skew over every sink is
+the same 74.4 ps, and the skew over every sink of release 1.0's layout R4
+was not measured.
 
 | name | verdict | checks | minutes | own checks after it |
 | --- | --- | --- | --- | --- |
@@ -115,8 +120,8 @@ the SLVT share come from the flow's final reports (`final_clock.rpt`,
 
 ### Release 1.2 (superseded)
 
-Release 1.2 was signed off before the change of the base, and release 1.3
-supersedes it. Its record follows as it was.
+Release 1.3 supersedes release 1.2, which was built before the change of
+the base. Its record follows as it was.
 
 
 - Commit built by the release run: `e53cc67` (S12, 2026-12-24). The commits
@@ -297,7 +302,7 @@ from a report, a review or a failing test. The outline is the 1.5:1 die that
   and read back, W of 257 to 511 against 256, W = 0), scripted
   (`flow/eco3.tcl`, `make eco3`), proved equal to the RTL with both patches
   (the layout netlist against its synthesis by sign-off's `equiv`, the
-  synthesis against the RTL by the equivalence checker, S14), and signed off with `signoff/sre_eco3.toml`, whose
+  synthesis against the RTL by the equivalence checker, S14), and given SIGNOFF PASS with `signoff/sre_eco3.toml`, whose
   frozen table keeps eco2's base layers and the layers V7 to M9.
 - Both functional changes eco1 and eco2: specified (`doc/interface.rst`, Revisions),
   reviewed (`doc/design_review.rst`), patched (`eco/`), tested (each
@@ -307,8 +312,8 @@ from a report, a review or a failing test. The outline is the 1.5:1 die that
   and proved equal to the patched RTL, the layout netlist against its
   synthesis by sign-off's `equiv` and the synthesis against the RTL by the
   equivalence checker (S14).
-- `make signoff` builds all four layouts and signs off each with
-  `--release`, followed by its own checks, the views and their read-back
+- `make signoff` builds all four layouts and runs the sign-off command on
+  each with `--release`, followed by its own checks, the views and their read-back
   included; `make check` also applies the three changes, proves them and
   runs `lock`, `design` and `bench` on the revisions' configurations.
   `.ci/run`, which runs `make check`, passed on a clean checkout of commit
